@@ -1,0 +1,157 @@
+Design review
+=============
+
+Before any design work the plan was given, with the requirements and the
+locked limits, to reviewers who had no part in it. Each finding below has a
+failing case worked through the plan, the fix that the specification now
+carries, and the test or run that covers it. Cases C1 to C6 come from a
+second review of the plan. Bench runs are named by their ``+test=``
+argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A lane 2 descriptor depends on lane 0's tag 17, but a 32-bit queue word
+       has no room for the tag, so lane 2 issues early.
+     - serious
+     - Implicit per-lane sequence numbers. The dependency lives only in the
+       scoreboard and the queue word keeps a ``waits`` flag.
+     - bench ``deps``; ordering models
+   * - R2
+     - A timing-set write needs 73 bits against a 64-bit beat.
+     - serious
+     - Two beats, one per 32-bit half. A set is used only after a select.
+     - bench ``config``
+   * - R3
+     - At ratio 2 with 16-cycle descriptors the next decision falls a cycle
+       late, so a lane loses a cycle per descriptor (fill 941).
+     - serious
+     - The expander registers ``last_next`` a cycle ahead.
+     - bench ``workload`` (fill, gap check); pipeline model
+   * - R4
+     - Deskew by arrival time keeps the synchronizer's one-cycle spread, and
+       8 cycles of window are one short.
+     - serious
+     - Pair the k-th sample with the k-th strobe and release it at a fixed
+       instant after the strobe.
+     - bench ``deskew``
+   * - R5
+     - Lanes start up to 3 cycles apart and end at different times, so a fill
+       window ending at the last descriptor scores under 1000 on correct
+       hardware.
+     - serious
+     - The window ends at the first cycle in which any lane has no
+       descriptor left, and descriptors average 4 cycles or more.
+     - bench ``workload``
+   * - R6
+     - 33 lane 0 descriptors depending on lane 1 tags sent ahead of them fill
+       a 32-entry scoreboard and tag 0 never arrives.
+     - serious
+     - A dependency names only a descriptor already carried. A forward one
+       becomes a VOID that completes with ``cpl_fail``.
+     - bench ``deps``; ordering models
+   * - R7
+     - A ratio change applied at once alters 512 queued descriptors.
+     - serious
+     - Lane configuration travels through the queue. Timing-set writes,
+       selects and ordering-rule changes drain every lane first.
+     - bench ``config``
+   * - R8
+     - A device that never returns ready fills its queue, blocks the shared
+       stream, and only a reset clears it.
+     - serious
+     - Credits returned on completion, and a per-lane wait limit that ends
+       the WAIT with ``cpl_fail``.
+     - bench ``waits``
+   * - R9
+     - ``rst_core_n`` pulses while rclk1 is stopped, and a raw reset makes a
+       Gray pointer jump four bits.
+     - serious
+     - Either reset puts both halves in reset, each half is released on its
+       own clock, and the restart's two flush cycles carry no data.
+     - bench ``reset_core``, ``reset_cap``
+   * - R10
+     - In shift, synchronizer stages on a chain clear pointers, and
+       ``test_mode`` changes switch clock muxes between unrelated clocks.
+     - serious
+     - In test mode every derived reset passes the port reset.
+       ``test_mode`` changes only with every reset asserted.
+     - scan shift simulation
+   * - R11
+     - From a west-edge pin the clk_core tree is 3.2 ns before balancing, so
+       the 3.4 ns cap cannot be met.
+     - serious
+     - clk_core pin at the centre of the south edge. Root delay derived from
+       the first tree.
+     - clock report after the tree
+   * - R12
+     - The timing-set SRAM's data pins are 270 um from the band centre,
+       about 40 fF against 27.6 fF.
+     - minor
+     - Read registers within 100 um of the pins.
+     - sign-off electrical check
+   * - R13
+     - Sizing the core from synthesized area gives 47.6% once scan and taps
+       are in.
+     - minor
+     - Size the core from scan-mapped cells, taps and macros.
+     - floorplan check in CI
+   * - R14
+     - The port table gave ``rst_capN_n`` a data budget.
+     - minor
+     - Resets are asynchronous inputs bounded by ``set_max_delay``.
+     - sign-off sdc check
+   * - R15
+     - The limit of 70,000 cells allows synthesis to reach 105,000.
+     - not changed
+     - The limit is a ceiling against synthesis settings. The size is held
+       by setting the scoreboard depth at the first synthesis.
+     - cell count in runs/
+   * - C1
+     - A stalled lane launches no bus cycles, so a late ready response is
+       never sampled and a good device fails its wait.
+     - serious
+     - Poll bus cycles run during a WAIT, and a ready cuts the bus cycle
+       short.
+     - bench ``waits``
+   * - C2
+     - A fixed release latency measured from the bus cycle's start cannot
+       serve ratio 2 and ratio 80 with a 16-entry buffer.
+     - serious
+     - Strobes are recorded at the sampling cycle and the rclk edge is due
+       1 to 9 cycles later, so one release instant serves every ratio.
+     - bench ``deskew``, ``clocks``
+   * - C3
+     - After a capture reset in mid-traffic, samples pair with the wrong bus
+       cycles for good.
+     - serious
+     - Capture restart: hold, drain, two flush bus cycles, then record from
+       zero.
+     - bench ``reset_cap``
+   * - C4
+     - ``rst_capN_n`` asserted just before a clk_core edge changes the
+       scheduler's ready register inside its setup window.
+     - serious
+     - ``rst_capN_n`` reaches the core half only through a clk_core
+       synchronizer, and the capture half is reset from that state.
+     - sign-off crossings check; bench ``reset_cap``
+   * - C5
+     - A timing-set change followed by an idle lane's descriptor lets that
+       descriptor run under the old set.
+     - serious
+     - A select drains every lane, like a write.
+     - bench ``config``
+   * - C6
+     - A core reset alone loses the sender's outstanding credits, and its
+       sequence numbers run on from where the engine restarts at 0.
+     - serious
+     - The interface requires the sender to restore its credits and
+       sequence numbers after every ``rst_core_n``.
+     - bench ``reset_core``
