@@ -52,8 +52,8 @@ Ports
      - out
      - clk_core
      - 1 in every cycle in which ``vec_state`` and ``vec_tset`` carry a
-       vector word, which is every cycle from the fourth after the core
-       domain leaves reset.
+       vector word: 0 while ``rst_core_n`` is low, and 1 from the fifth rising
+       edge of ``clk_core`` after ``rst_core_n`` rises.
    * - ``vec_state[127:0]``
      - out
      - clk_core
@@ -271,9 +271,9 @@ Drain
 ~~~~~
 
 A timing-set write, a select and an ordering-rule change each wait in the
-ingress, with ``desc_ready`` low, until every lane has drained: every lane
-beat accepted before it has completed. It then takes effect, and the beats
-after it are taken only once it has. A select reads the entry from the table
+ingress, with ``desc_ready`` low from the cycle after it is accepted, until
+every lane has drained: every lane beat accepted before it has completed. It
+then takes effect, and no beat after it is accepted before it has. A select reads the entry from the table
 and the new set is in force for every vector word whose ``vec_tset`` shows
 its index. Because of the drain, a descriptor never runs under a set other
 than the one in force when it was accepted.
@@ -284,8 +284,11 @@ Ordering rules
 With rule ``(N, M)`` set, a lane N beat accepted while lane M has an
 outstanding descriptor gets a scoreboard entry for lane M's last accepted
 descriptor, besides its own dependency. The ingress makes one entry per
-cycle. A beat that needs more entries than are free holds ``desc_ready`` low
-until enough are free. Entries are freed when their target completes.
+cycle, and a beat's own dependency and a rule that name the same target make
+two entries. A VOID makes none. A beat that needs more entries than are free
+waits in the ingress until all of them fit, and the beats behind it fill the
+two-entry skid buffer, so ``desc_ready`` falls at most two beats later.
+Entries are freed when their target completes.
 
 Timing sets
 -----------
@@ -395,8 +398,10 @@ The *ready instant* of a poll is 14 cycles after its strobe cycle at the
 vector port. When a poll's sample is ready, the WAIT ends: its last vector is
 5 cycles after the ready instant, and the next descriptor's first vector, if
 it is queued and free to start, is 6 cycles after it. The bus cycle in
-progress is cut short. Polls launched after the ready one are still sampled,
-and their samples are ignored.
+progress is cut short, and a poll that a ready or the next descriptor ends
+shows no strobe in its last cycle, so that strobes are always at least two
+cycles apart. Polls launched after
+the ready one are still sampled, and their samples are ignored.
 
 A WAIT whose polls are not ready ends after exactly ``wait_limit`` core
 cycles of its vectors, completing with ``cpl_fail``. Where a ready instant
@@ -487,7 +492,8 @@ Resets
        sender restores 512 credits per lane and restarts its sequence
        numbers at 0 before it sends again.
    * - ``rst_capN_n``
-     - Lane N's core half is reset within three cycles, in step with
+     - Held low for at least two core cycles. Lane N's core half is reset
+       within three cycles, in step with
        ``clk_core``, and its capture half right after, so that the core half
        never reads a pointer that a reset has moved. Its samples and strobe records are
        dropped, its WAIT sees no ready until paired samples flow again, and it

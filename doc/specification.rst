@@ -205,8 +205,11 @@ them as clock-gate enables.
 
 A descriptor of two or more cycles is followed with no gap: the scheduler
 sees ``last_next`` in cycle c, registers ``issue`` for cycle c+1, and the
-next descriptor's first vector is computed in c+2. After a descriptor of one
-cycle (CONFIG, VOID, HOLD of length 0) the next one may come a cycle later.
+next descriptor's first vector is computed in c+2. ``last_next`` cannot
+announce a descriptor of one cycle (CONFIG, VOID, HOLD of length 0), so the
+scheduler issues again in the cycle after such an issue from its own decode
+of the word. In a cycle with ``issue`` the expander's flags still describe
+the descriptor that this issue ends, and the scheduler ignores them.
 
 A ready released in cycle r is registered by the scheduler (r+1), which
 registers ``issue`` and ``wait_done`` for r+2. The next descriptor's first
@@ -243,6 +246,18 @@ The budget for the 16 cycles, from the strobe in V:
      - 1
    * - margin
      - 1
+
+A WAIT ends only on its own polls. The scheduler's parity check covers the
+two cycles between a release and ``wait_done``, and the deskew voids the poll
+flag of every record in flight whenever ``wait_parity`` toggles, because a
+poll released 16 cycles after its strobe could otherwise land in a later WAIT
+of the same parity.
+
+Strobes are at least two cycles apart, so that the pin electronics can keep
+its edges 20 ns apart. The only sequence that could bring them closer is a
+poll cut short in its strobe phase followed by a descriptor that strobes in
+phase 0, so a poll shows no strobe in a cycle with ``issue`` or
+``wait_done``.
 
 The expander and deskew restart capture as the interface document says.
 ``capture_state`` from the deskew is RUN, HOLD or FLUSH. In HOLD the expander

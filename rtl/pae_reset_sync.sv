@@ -1,0 +1,25 @@
+// Reset synchronizer: asserted at once, released through two flops
+module pae_reset_sync (
+    input  logic clk,
+    input  logic rst_in_n,
+    input  logic test_mode,
+    output logic rst_out_n
+);
+
+    logic first;
+    logic second;
+
+    always_ff @(posedge clk or negedge rst_in_n) begin
+        if (!rst_in_n) begin
+            first <= 1'b0;
+            second <= 1'b0;
+        end else begin
+            first <= 1'b1;
+            second <= first;
+        end
+    end
+
+    // In scan test the synchronizer flops sit on a chain, so the port reset bypasses them.
+    assign rst_out_n = test_mode ? rst_in_n : second;
+
+endmodule
