@@ -86,13 +86,16 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=waits",
-      "+test=deskew",
-      "+test=reset_core",
-      "+test=reset_cap",
+      "+test=handshake",
+      "+test=lanes",
+      "+test=core_reset",
+      "+test=cap_reset",
       "+test=deps",
+      "+test=ordering",
       "+test=config",
-      "+test=clocks"
+      "+test=extremes",
+      "+test=mix_a",
+      "+test=mix_b"
     ]
   },
   "spec": "doc/specification.rst",

@@ -23,7 +23,7 @@ argument.
      - serious
      - Implicit per-lane sequence numbers. The dependency lives only in the
        scoreboard and the queue word keeps a ``waits`` flag.
-     - bench ``deps``; ordering models
+     - bench ``deps``, ``mix_a``, ``mix_b``; ordering models
    * - R2
      - A timing-set write needs 73 bits against a 64-bit beat.
      - serious
@@ -41,7 +41,7 @@ argument.
      - serious
      - Pair the k-th sample with the k-th strobe and release it at a fixed
        instant after the strobe.
-     - bench ``deskew``
+     - bench ``lanes``
    * - R5
      - Lanes start up to 3 cycles apart and end at different times, so a fill
        window ending at the last descriptor scores under 1000 on correct
@@ -62,21 +62,21 @@ argument.
      - serious
      - Lane configuration travels through the queue. Timing-set writes,
        selects and ordering-rule changes drain every lane first.
-     - bench ``config``
+     - bench ``config``, ``ordering``
    * - R8
      - A device that never returns ready fills its queue, blocks the shared
        stream, and only a reset clears it.
      - serious
      - Credits returned on completion, and a per-lane wait limit that ends
        the WAIT with ``cpl_fail``.
-     - bench ``waits``
+     - bench ``handshake``
    * - R9
      - ``rst_core_n`` pulses while rclk1 is stopped, and a raw reset makes a
        Gray pointer jump four bits.
      - serious
      - Either reset puts both halves in reset, each half is released on its
        own clock, and the restart's two flush cycles carry no data.
-     - bench ``reset_core``, ``reset_cap``
+     - bench ``core_reset``, ``cap_reset``
    * - R10
      - In shift, synchronizer stages on a chain clear pointers, and
        ``test_mode`` changes switch clock muxes between unrelated clocks.
@@ -120,28 +120,28 @@ argument.
      - serious
      - Poll bus cycles run during a WAIT, and a ready cuts the bus cycle
        short.
-     - bench ``waits``
+     - bench ``handshake``
    * - C2
      - A fixed release latency measured from the bus cycle's start cannot
        serve ratio 2 and ratio 80 with a 16-entry buffer.
      - serious
      - Strobes are recorded at the sampling cycle and the rclk edge is due
        1 to 9 cycles later, so one release instant serves every ratio.
-     - bench ``deskew``, ``clocks``
+     - bench ``lanes``, ``extremes``
    * - C3
      - After a capture reset in mid-traffic, samples pair with the wrong bus
        cycles for good.
      - serious
      - Capture restart: hold, drain, two flush bus cycles, then record from
        zero.
-     - bench ``reset_cap``
+     - bench ``cap_reset``
    * - C4
      - ``rst_capN_n`` asserted just before a clk_core edge changes the
        scheduler's ready register inside its setup window.
      - serious
      - ``rst_capN_n`` reaches the core half only through a clk_core
        synchronizer, and the capture half is reset from that state.
-     - sign-off crossings check; bench ``reset_cap``
+     - sign-off crossings check; bench ``cap_reset``
    * - C5
      - A timing-set change followed by an idle lane's descriptor lets that
        descriptor run under the old set.
@@ -154,4 +154,4 @@ argument.
      - serious
      - The interface requires the sender to restore its credits and
        sequence numbers after every ``rst_core_n``.
-     - bench ``reset_core``
+     - bench ``core_reset``

@@ -210,7 +210,8 @@ the sender's value of bit 29 is ignored.
        above 80 as 80)
    * -
      - 19:4
-     - ``wait_limit``: core cycles that a WAIT may last (0 means 65,536)
+     - ``wait_limit``: core cycles that a WAIT may last (0 means 65,536,
+       and 1 is taken as 2)
    * - ``11`` HOLD
      - 28
      - 0: HOLD, idle vectors for ``length + 1`` core cycles. 1: VOID, one
@@ -387,8 +388,9 @@ A WAIT runs poll bus cycles at the lane's ratio until it is satisfied or its
 limit ends it. A poll bus cycle shows the idle vectors with a strobe, except:
 
 * clock stretch: the clock pin is off (``10``, ``11`` in the strobe phase);
-* returned clock: the clock pin is driven, at the level opposite to its idle
-  level in the first poll, and alternating in each later one.
+* returned clock: the clock pin takes the level opposite to its idle level
+  in the first poll, and alternates in each later one. It keeps its
+  protocol's pin type, so on PARALLEL and I2C a level of 1 is off.
 
 A poll's sample is ready when the sampled ``pin`` equals ``level`` (ready
 level), when sampled pin 0 is 1 (clock stretch), or when the sampled ``pin``

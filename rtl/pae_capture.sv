@@ -1,8 +1,8 @@
 // Lane capture: elastic buffer between rclkN and clk_core.
 // Each lane clock edge writes capN_data into the 16-entry buffer and advances a Gray write pointer, which reaches the
 // core half through a two-flop synchronizer. The core half presents the word at its read pointer once the synchronized
-// write pointer shows it, and the deskew pops it. The capture half is held in reset by the deskew and released on the
-// lane clock, so its first two edges after a restart write nothing.
+// write pointer shows it, and the deskew pops it. The capture half is held in reset by the core reset and by the
+// deskew's restart hold, and released on the lane clock, so its first two edges after a restart write nothing.
 module pae_capture (
     input  logic        rclk,
     input  logic        clk_core,
@@ -17,6 +17,9 @@ module pae_capture (
 );
 
     logic        lane_clk;
+    logic        hold_request_n;
+    logic        port_lane_rst_n;
+    logic        hold_lane_rst_n;
     logic        lane_rst_n;
     logic [4:0]  write_binary;
     logic [4:0]  write_gray;
@@ -37,12 +40,27 @@ module pae_capture (
         .clk_out (lane_clk)
     );
 
+    // The port reset and the restart hold each get a synchronizer. The hold flop powers up at random, and a reset
+    // formed from it may be low from the start, which a simulated flop never takes as an asserting edge. The port
+    // reset alone still clears the lane side then, even with the lane clock stopped. In scan test the hold flop is on
+    // a chain, so only the port reset passes.
+    assign hold_request_n = test_mode ? capture_reset_n : (capture_reset_n && !sample_clear);
+
     pae_reset_sync u_reset_sync (
         .clk       (lane_clk),
         .rst_in_n  (capture_reset_n),
         .test_mode (test_mode),
-        .rst_out_n (lane_rst_n)
+        .rst_out_n (port_lane_rst_n)
     );
+
+    pae_reset_sync u_restart_sync (
+        .clk       (lane_clk),
+        .rst_in_n  (hold_request_n),
+        .test_mode (test_mode),
+        .rst_out_n (hold_lane_rst_n)
+    );
+
+    assign lane_rst_n = port_lane_rst_n && hold_lane_rst_n;
 
     // Write side
     pae_sync #(

@@ -107,9 +107,9 @@ module pae_deskew (
     assign capture_state = state;
     assign sample_clear = !capture_enable;
 
-    // The capture half leaves reset only through its own synchronizer on the lane clock. In scan test the derived
-    // reset would come from a chain flop, so the port resets drive it instead.
-    assign capture_reset_n = test_mode ? (rst_core_n && rst_cap_n) : (rst_core_n && capture_enable);
+    // The capture half takes the port reset here and the restart hold from sample_clear, each through its own
+    // synchronizer on the lane clock. In scan test both port resets drive it, since the hold flop is on a chain.
+    assign capture_reset_n = test_mode ? (rst_core_n && rst_cap_n) : rst_core_n;
 
     // Strobe records
     assign records_full = (record_write == {~record_read[4], record_read[3:0]});

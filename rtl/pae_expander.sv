@@ -287,10 +287,13 @@ module pae_expander (
     assign config_write = active && (kind == KIND_CONFIG);
 
     // A CONFIG that executes in this cycle is not yet seen on the configuration inputs.
+    // A limit of 1 is taken as 2, because last_next cannot announce a WAIT that ends in its first cycle.
+    logic [15:0] limit_given;
     logic [15:0] limit_next;
     logic        ratio_two_next;
 
-    assign limit_next = config_write ? word[19:4] : wait_limit;
+    assign limit_given = config_write ? word[19:4] : wait_limit;
+    assign limit_next = (limit_given == 16'd1) ? 16'd2 : limit_given;
     assign ratio_two_next = config_write ? (word[26:20] <= 7'd2) : (ratio == 7'd2);
 
     // Limit and length counter
