@@ -286,7 +286,8 @@ With rule ``(N, M)`` set, a lane N beat accepted while lane M has an
 outstanding descriptor gets a scoreboard entry for lane M's last accepted
 descriptor, besides its own dependency. The ingress makes one entry per
 cycle, and a beat's own dependency and a rule that name the same target make
-two entries. A VOID makes none. A beat that needs more entries than are free
+two entries. The VOID that replaces a descriptor with a forward dependency
+makes none, while a VOID that the sender writes waits like any descriptor. A beat that needs more entries than are free
 waits in the ingress until all of them fit, and the beats behind it fill the
 two-entry skid buffer, so ``desc_ready`` falls at most two beats later.
 Entries are freed when their target completes.

@@ -1,0 +1,57 @@
+# Ullswater-PAE
+SHELL := /bin/bash
+CONFIG := signoff/ullswater_pae.toml
+SIGNOFF_OUT := build/signoff
+FLOW_RESULTS := build/flow/results/sky130hd/ullswater_pae/base
+
+.PHONY: all bench mutants coverage function early signoff ci cases clean
+
+all: place
+
+include flow/flow.mk
+-include model/model.mk
+
+# Test inputs, generated from the reference model
+cases:
+	python3 model/gen_cases.py
+
+# Function, on the RTL
+bench:
+	signoff run $(CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+
+mutants:
+	signoff run $(CONFIG) --only mutants --out $(SIGNOFF_OUT)/mutants
+
+coverage:
+	signoff run $(CONFIG) --only coverage --out $(SIGNOFF_OUT)/coverage
+
+function:
+	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+
+# Constraints and taps on the placed database
+early: place
+	signoff run $(CONFIG) --early $(FLOW_RESULTS)/3_place.odb
+
+# Every check, on the routed database and its GDS
+signoff:
+	signoff run $(CONFIG) --out $(SIGNOFF_OUT)/ullswater_pae
+
+ci:
+	bash .ci/run
+
+clean:
+	rm -rf build/*
+
+-include scripts/checks.mk
+
+# Floorplan and scan targets on the placed database, and the same check on a deliberate bad input
+FLOORPLAN_ENV := PAE_FLOORPLAN_ODB=$(FLOW_RESULTS)/2_floorplan.odb PAE_PLACED_ODB=$(FLOW_RESULTS)/3_place.odb \
+	PAE_SCAN_LISTING=$(FLOW_RESULTS)/scan_chains.txt PAE_FLOW_CONFIG=flow/config.mk
+
+.PHONY: check-floorplan check-floorplan-fault
+check-floorplan:
+	$(FLOORPLAN_ENV) openroad -exit -no_init scripts/check_floorplan.tcl
+
+check-floorplan-fault:
+	! $(FLOORPLAN_ENV) PAE_FLOORPLAN_EDIT=tests/cases/floorplan_turned_macro.tcl openroad -exit -no_init scripts/check_floorplan.tcl > build/check_floorplan_fault.log 2>&1
+	grep -q '^FAIL  macro_data_side/g_lane.*1.*u_queue' build/check_floorplan_fault.log
