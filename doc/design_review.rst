@@ -155,3 +155,50 @@ argument.
      - The interface requires the sender to restore its credits and
        sequence numbers after every ``rst_core_n``.
      - bench ``core_reset``
+
+Faults found during design
+--------------------------
+
+The unit and top-level benches found these faults in the specification
+while the RTL was written. Each was fixed in the specification first, then in
+the RTL and the reference model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 30 27
+
+   * - #
+     - Failing case
+     - Fix
+     - Covered by
+   * - D1
+     - A poll of WAIT k is released 16 cycles after its strobe. If WAIT k+1
+       is shorter, the poll lands in WAIT k+2, which has the same parity, and
+       ends it on a stale sample.
+     - The deskew voids the poll flag of every record in flight when a WAIT
+       is loaded.
+     - bench ``handshake`` (back-to-back WAITs with ready late polls)
+   * - D2
+     - A poll cut short in its strobe phase, followed by a descriptor that
+       strobes in phase 0, gives strobes 12 ns apart, which no pin
+       electronics can answer with edges 20 ns apart.
+     - A poll that a ready or the next descriptor ends shows no strobe in its
+       last cycle.
+     - bench ``handshake``, ``extremes``
+   * - D3
+     - After a random power-on state, ``rst_core_n`` made no edge on the
+       capture half's reset when the restart flop started low, so the lane's
+       pointers kept random values and pairing was wrong.
+     - The capture half has a synchronizer for the port reset beside the one
+       for the restart hold.
+     - bench runs from random starts (seeds 1 to 60); gate-level simulation
+   * - D4
+     - A WAIT with a limit of 1 ends in its first cycle, which ``last_next``
+       cannot announce, so the next descriptor came a cycle late.
+     - A limit of 1 is taken as 2.
+     - bench ``handshake``
+   * - D5
+     - The rule that a VOID makes no scoreboard entry did not say which
+       VOID, and the model and RTL read it differently.
+     - Only the VOID that replaces a forward dependency makes none.
+     - bench ``deps``, ``mix_a``, ``mix_b``

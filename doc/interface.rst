@@ -473,7 +473,13 @@ Fixed latencies
      - one cycle
 
 The lane is idle when it shows idle vectors with no descriptor in progress,
-and running when no capture restart is under way.
+and running when no capture restart is under way. A descriptor that finds its
+lane idle and running, with nothing queued ahead of it, goes straight into
+the lane's head buffer and is at the port exactly 5 cycles after its head
+instant. A beat with ``dep_valid`` set, or under an ordering rule that names
+a lane with an outstanding descriptor, waits one cycle for its scoreboard
+entries and takes 6, even when no entry is made. Through the SRAM, behind
+other descriptors, the limit of 9 applies.
 
 Resets
 ------
