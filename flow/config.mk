@@ -1,0 +1,79 @@
+# Ullswater-PAE on sky130hd, OpenROAD-flow-scripts settings
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_SCRIPTS := $(PROJECT_ROOT)/flow/scripts
+SRAM_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAM_VIEWS := $(WORK_HOME)/views
+SRAMS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
+
+# Design
+export PLATFORM = sky130hd
+export DESIGN_NAME = ullswater_pae
+export DESIGN_NICKNAME = ullswater_pae
+export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+export PAE_FUNC_SDC = $(PROJECT_ROOT)/constraints/ullswater_pae.func.sdc
+export SDC_FILE = $(PROJECT_ROOT)/constraints/ullswater_pae.flow.sdc
+export PAE_FLOW_SDC = $(SDC_FILE)
+export NUM_CORES = 8
+
+# The stock stage reports trace from every input, which never ends once test_mode selects a lane clock ahead of
+# a reference pin. place_report.tcl reports the placed timing instead.
+export SKIP_REPORT_METRICS = 1
+
+# SRAMs, with run-time views made by flow.mk
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(SRAM_VIEWS)/$(sram).lef)
+export ADDITIONAL_LIBS = $(foreach sram,$(SRAMS),$(SRAM_VIEWS)/$(sram).lib)
+export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_KIT)/gds/$(sram).gds)
+
+# Corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
+
+# Synthesis
+# The area script of ABC maps for delay here, and the stock adder map and the early ABC pass both give slower logic.
+export ABC_AREA = 1
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+
+# Floorplan
+# ABC's buffers come out at the floorplan, in place of a setup repair on unplaced nets.
+export REMOVE_ABC_BUFFERS = 1
+export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan_size.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan_post.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macro_place.tcl
+export TAPCELL_TCL = $(FLOW_SCRIPTS)/tapcell.tcl
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/pdn_pins.tcl
+export PAE_UTILIZATION = 0.46
+export PAE_ASPECT = 1.5
+export PAE_DIE_MARGIN = 10
+export PAE_MACRO_HALO = 10
+export PAE_TAP_DISTANCE = 14
+export PAE_BAND_HEIGHT = 540
+
+# Scan
+# Registers inside synchronizer instances, whose names end in _sync, keep their plain flops and stay out of the chains.
+export PAE_SYNC_PATTERN = *_sync.*
+export PAE_SCAN_CHAINS = 8
+
+# Placement
+export PLACE_DENSITY = 0.50
+export GPL_ROUTABILITY_DRIVEN = 0
+export GPL_TIMING_DRIVEN = 1
+export BUFFER_PORTS_ARGS = -buffer_cell sky130_fd_sc_hd__buf_4
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/tie_padding.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_post.tcl
+
+# Clock tree and repair
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/tie_padding.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.05
+export SETUP_SLACK_MARGIN = 0.0
+
+# Routing
+export MAX_ROUTING_LAYER = met4
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/tie_padding.tcl

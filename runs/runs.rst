@@ -1,0 +1,62 @@
+Runs
+====
+
+One row per flow run that decided something. WNS and TNS are setup at the slow
+corner (ss, 1.60 V, 100 C) in ``func``, hold is the worst hold slack at the
+fast corner, both from the flow's own report of that stage with clocks ideal
+before the tree. Overflow is global-route overflow, DRC the detailed router's
+count. Cells are the synthesized count, area the standard-cell area at the
+stage reached.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 17 14 9 9 9 9 8 18
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cells, area
+   * - P1
+     - stub of the top with the six macros
+     - global placement
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - not run
+     - floorplan only
+   * - P2
+     - first full RTL, scoreboard depth 32
+     - detailed placement
+     - +0.84
+     - 0.00
+     - not recorded
+     - not run
+     - not run
+     - 24,716 cells
+   * - P3
+     - commit cf9cc3e, depth 48
+     - detailed placement
+     - +0.775
+     - 0.00
+     - +0.147
+     - not run
+     - not run
+     - 28,895 cells; 323,468 um2 scan-mapped at the floorplan
+   * - C1
+     - P3 placement
+     - clock tree (exploratory)
+     - see record
+     - see record
+     - see record
+     - not run
+     - not run
+     - clk_core insertion 3.45 to 3.62 ns, skew 0.80 ns
+
+Records: `P1 to P3, first placement <first_placement.rst>`_ and
+`C1, first clock tree <first_clock_tree.rst>`_.

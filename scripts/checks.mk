@@ -1,0 +1,56 @@
+# The project's own checks, beside signoff, run from the project root
+# CHECK_ODB names a database in place of the flow's newest, CHECK_LISTING a scan chain listing.
+
+CHECK_ODB ?=
+CHECK_LISTING ?=
+CHECK_ENV := PAE_CHECK_ODB=$(CHECK_ODB) $(if $(CHECK_LISTING),PAE_CHECK_LISTING=$(CHECK_LISTING))
+CHECK_OPENROAD := openroad -exit -no_init
+
+.PHONY: checks scan-sim xcheck gray-report clock-report port-timing check-faults
+
+checks: scan-sim xcheck gray-report clock-report port-timing
+
+scan-sim:
+	$(CHECK_ENV) scripts/scan_shift_sim
+
+xcheck:
+	$(CHECK_ENV) scripts/xcheck
+
+gray-report:
+	$(CHECK_ENV) $(CHECK_OPENROAD) scripts/gray_report.tcl
+
+clock-report:
+	$(CHECK_ENV) $(CHECK_OPENROAD) scripts/clock_report.tcl
+
+port-timing:
+	$(CHECK_ENV) $(CHECK_OPENROAD) scripts/port_timing.tcl
+
+# Each check on its deliberate bad input must fail, and with the item that the input breaks.
+# The clock report can show its fault only on a database with a clock tree.
+check-faults:
+	@mkdir -p build/checks/faults; \
+	passed=0; \
+	failed=0; \
+	fault() { \
+	    case=$$1; \
+	    expected=$$2; \
+	    shift 2; \
+	    output=build/checks/faults/$$case.out; \
+	    if $(CHECK_ENV) PAE_CHECK_EDIT=tests/cases/$$case.tcl "$$@" > $$output 2>&1; then \
+	        echo "FAIL  $$case: the check passed, see $$output"; \
+	        failed=$$((failed + 1)); \
+	    elif grep -q "$$expected" $$output; then \
+	        echo "pass  $$case: $$(grep -m 1 "$$expected" $$output)"; \
+	        passed=$$((passed + 1)); \
+	    else \
+	        echo "FAIL  $$case: failed, but not with '$$expected', see $$output"; \
+	        failed=$$((failed + 1)); \
+	    fi; \
+	}; \
+	fault scan_chain_skip '^FAIL  chain 3 ' scripts/scan_shift_sim; \
+	fault xcheck_sram_on_vec_valid '^FAIL  vec_valid ' scripts/xcheck; \
+	fault gray_bit_detour '^FAIL  lane 2 write pointer, ss_100C_1v60 .*spread over' $(CHECK_OPENROAD) scripts/gray_report.tcl; \
+	fault clock_late_capture_register '^FAIL  rclk1, capture registers ' $(CHECK_OPENROAD) scripts/clock_report.tcl; \
+	fault port_slow_vector_bit '^FAIL  vector outputs ' $(CHECK_OPENROAD) scripts/port_timing.tcl; \
+	echo "check_faults: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]

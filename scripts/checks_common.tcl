@@ -1,0 +1,210 @@
+# Database choice, timing sessions and tallies for the project's own checks
+
+set results_dir build/flow/results/sky130hd/ullswater_pae/base
+set liberty_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set corner_libs {
+    ss_100C_1v60 sky130_fd_sc_hd__ss_100C_1v60.lib
+    ff_n40C_1v95 sky130_fd_sc_hd__ff_n40C_1v95.lib
+}
+
+# The database named by PAE_CHECK_ODB, or else the flow's newest
+proc newest_database {} {
+    if {[info exists ::env(PAE_CHECK_ODB)] && $::env(PAE_CHECK_ODB) ne ""} {
+        if {![file exists $::env(PAE_CHECK_ODB)]} {
+            error "PAE_CHECK_ODB names no file: $::env(PAE_CHECK_ODB)"
+        }
+        return $::env(PAE_CHECK_ODB)
+    }
+    set candidates {}
+    foreach path [glob -nocomplain $::results_dir/*.odb] {
+        if {[string match *-failed* [file tail $path]]} continue
+        lappend candidates [list [file mtime $path] [file tail $path] $path]
+    }
+    if {![llength $candidates]} {
+        error "no database in $::results_dir"
+    }
+    # Ties in time go to the later stage name (3_place.odb is a copy of 3_5_place_dp.odb).
+    set ordered [lsort -integer -decreasing -index 0 [lsort -decreasing -index 1 $candidates]]
+    return [lindex $ordered 0 2]
+}
+
+# Deliberate bad input: an odb edit from tests/cases, applied in memory only
+proc apply_edit {} {
+    if {[info exists ::env(PAE_CHECK_EDIT)] && $::env(PAE_CHECK_EDIT) ne ""} {
+        puts "edit: $::env(PAE_CHECK_EDIT)"
+        source $::env(PAE_CHECK_EDIT)
+        return $::env(PAE_CHECK_EDIT)
+    }
+    return ""
+}
+
+proc is_routed {block} {
+    foreach net [$block getNets] {
+        if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Buffers and inverters between a clock port and its registers; none before clock tree synthesis
+proc clock_tree_cells {port} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        return 0
+    }
+    set count 0
+    set nets [list [$bterm getNet]]
+    set seen {}
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {__(clk)?(buf|inv)_} $master]} {
+                incr count
+            } elseif {![regexp {__(s?dlclkp|mux2)_} $master]} {
+                continue
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend nets [$output getNet]
+                }
+            }
+        }
+    }
+    return $count
+}
+
+# Timing session: one corner, one mode, the committed SDC
+proc load_timing {corner mode} {
+    read_liberty $::liberty_dir/[dict get $::corner_libs $corner]
+    foreach view [lsort [glob build/flow/views/*.lib]] {
+        read_liberty $view
+    }
+    set database [newest_database]
+    read_db $database
+    set block [ord::get_db_block]
+    set edit [apply_edit]
+    foreach inst [$block getInsts] {
+        if {![$inst isPlaced]} {
+            error "$database is not placed ([$inst getName] has no location)"
+        }
+    }
+
+    set tree [expr {[clock_tree_cells clk_core] > 1}]
+    if {$tree} {
+        set ::clock_tree_built 1
+    }
+
+    # Parasitics come first, so that at_mean_arrival in the SDC measures the tree with them, and again after,
+    # because loads that the SDC sets are otherwise timed wrongly against a SPEF that was read before them.
+    set spef ""
+    set routed [is_routed $block]
+    if {$routed} {
+        foreach candidate [list build/signoff/ullswater_pae/parasitics/$corner.spef [file rootname $database].spef] {
+            if {[file exists $candidate] && [file mtime $candidate] >= [file mtime $database]} {
+                set spef $candidate
+                break
+            }
+        }
+    }
+    if {$spef ne ""} {
+        read_spef $spef
+        set parasitics "read from $spef"
+    } else {
+        source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+        estimate_parasitics -placement
+        set parasitics "estimated from placement (the platform's set_layer_rc and set_wire_rc)"
+        if {$routed} {
+            append parasitics ", because the routed database has no SPEF beside it"
+        }
+    }
+    read_sdc constraints/ullswater_pae.$mode.sdc
+    if {$tree} {
+        set_propagated_clock [all_clocks]
+    }
+    if {$spef ne ""} {
+        read_spef $spef
+    } else {
+        estimate_parasitics -placement
+    }
+
+    set notes [list "database $database" "corner $corner, mode $mode" "parasitics $parasitics"]
+    lappend notes [expr {$tree ? "clocks propagated through the built tree" : "no clock tree yet: clocks are ideal"}]
+    if {$edit ne ""} {
+        lappend notes "deliberate bad input applied: $edit"
+    }
+    return [list $tree $notes]
+}
+
+proc ns {seconds} {
+    return [sta::time_sta_ui $seconds]
+}
+
+# Sessions: the script runs itself once for each session, in its own openroad, and reads back its rows.
+# A child writes "note TEXT" and "row FIELDS..." lines, then "done".
+proc run_sessions {name script sessions} {
+    set work build/checks/$name
+    if {[info exists ::env(PAE_CHECK_EDIT)] && $::env(PAE_CHECK_EDIT) ne ""} {
+        append work _fault
+    }
+    file mkdir $work
+    set results {}
+    foreach session $sessions {
+        set rows $work/$session.rows
+        set log $work/$session.log
+        file delete -force $rows
+        set ::env(PAE_CHECK_SESSION) $session
+        set ::env(PAE_CHECK_ROWS) $rows
+        set status [catch {exec timeout 1800 openroad -exit -no_init -threads 4 $script >& $log}]
+        unset ::env(PAE_CHECK_SESSION)
+        set lines {}
+        set done 0
+        if {[file exists $rows]} {
+            set stream [open $rows]
+            foreach line [split [read $stream] \n] {
+                if {$line eq "done"} {
+                    set done 1
+                } elseif {$line ne ""} {
+                    lappend lines $line
+                }
+            }
+            close $stream
+        }
+        set reason "see $log"
+        if {![catch {exec grep -m 1 -E {^Error|\[ERROR} $log} first_error]} {
+            set reason "$first_error ($log)"
+        }
+        dict set results $session [list [expr {$done && !$status}] $lines $reason]
+    }
+    return $results
+}
+
+proc emit {stream args} {
+    puts $stream $args
+    flush $stream
+}
+
+set passed 0
+set failed 0
+
+proc judge {ok name detail} {
+    if {$ok} {
+        puts [format "pass  %-40s %s" $name $detail]
+        incr ::passed
+    } else {
+        puts [format "FAIL  %-40s %s" $name $detail]
+        incr ::failed
+    }
+}
+
+proc finish {name} {
+    puts "$name: $::passed passed, $::failed failed"
+    exit [expr {$::failed > 0}]
+}

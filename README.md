@@ -1,0 +1,111 @@
+# Ullswater-PAE
+
+Ullswater-PAE is the protocol-aware multi-bus arbitration engine of a tester
+pattern controller. It turns a 64-bit descriptor stream into tester vectors
+for one 64-pin quadrant: four lanes queue their descriptors in 512x32 SRAMs,
+expand them as PARALLEL, SPI, I2C or JTAG bus cycles at core-to-bus ratios of
+2 to 80, and a merger emits one 136-bit vector word per core cycle. DUT
+responses return on four recovered clocks, pass an elastic buffer each, and
+are paired with the bus cycles that caused them so that handshake waits
+resume with a fixed latency. A flop-based scoreboard enforces cross-lane
+ordering. The block is one flat level, `ullswater_pae`, in SystemVerilog,
+taken through OpenROAD-flow-scripts on sky130hd at 83.3 MHz (12.0 ns), with
+six SRAM macros.
+
+![Placed layout](runs/placed.png)
+
+The picture is the placed database of run P3 (standard cells coloured by
+unit: scheduler purple, ingress cyan, expanders blue, lane queues brown,
+deskew red, capture green, merger orange; SRAM data pins red, control pins
+blue; soft blockages hatched).
+
+**Status: not signed off.** The design is placed at 12.0 ns. Clock trees,
+routing, GDS and the full `signoff` run are the next work (see Open).
+
+## Targets
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Vector fill, sustained workload | 1000 per mille | 1000 | bench `workload` |
+| Queue head to vector port | at most 9 cycles | 5 | bench, worst over all runs |
+| Ready to resume | at most 7 cycles | 6 | bench, worst over all runs |
+| Issue decision | one cycle | one cycle (registered inputs and outputs) | RTL |
+| Placed setup at ss, func, ideal clocks | no worse than -0.6 ns | +0.775 ns (TNS 0) | P3 |
+| Placed hold at ff, ideal clocks | | +0.147 ns | P3 |
+| Starting utilization | 46% | 46.0% | P3 floorplan |
+| Outline | 1.5:1, wider than tall | 2498.3 x 1672.8 um die, core 1.50:1 | P3 |
+| Cells | about 35,000 planned | 28,895 synthesized at SCOREBOARD_DEPTH 48 | P3 |
+| Gray-bus delay and spread | under 10 ns, under 2.0 ns | 1.47 ns, 0.63 ns (placement estimate) | gray report on C1 |
+| clk_core insertion, skew | 3.0 to 3.4 ns, 0.6 ns | 3.45 to 3.62 ns, 0.80 ns: missed | clock report on C1 |
+| Lane clock insertion, skew | under 3.0 ns, 0.5 ns | 1.40 to 2.10 ns, 0.10 ns | clock report on C1 |
+| Static IR drop | 3% per rail | not run yet | |
+| Routed timing, DRC, LVS, antennas | sign-off | not run yet | |
+
+Run names are those of [runs/runs.rst](runs/runs.rst). C1 is an exploratory
+clock tree on the P3 placement, not a sign-off figure.
+
+## Closed and open
+
+Closed: the specification (`doc/specification.rst`, `doc/interface.rst`), the
+design review table (`doc/design_review.rst`), the ordering-protocol models
+(`model/murphi`, `make model`), the RTL of every unit at full size, the
+reference model and self-checking testbench, the constraints for both modes,
+and the flow through placement with the floorplan, power grid and scan chains
+of the plan.
+
+Open, each listed in `signoff/pending` with its figure:
+
+- clock trees: clk_core insertion above its 3.4 ns cap and skew above 0.6 ns;
+  shift-mode hold misses at the capture inputs;
+- routing, GDS, parasitic extraction and every sign-off check that needs them;
+- scan outputs that end on unreset registers, which the four-state check
+  reports;
+- the cell count below the planned 35,000 (see below).
+
+The plan sized the block at about 35,000 cells. The RTL implements every unit
+of the plan at full size, and at the largest accepted scoreboard depth (48)
+synthesis gives 28,895 cells; the plan's per-unit estimates for the config,
+lane queues, timing-set table, merger and expanders were above what their
+function needs. No logic was added to reach a size.
+
+## Use
+
+Tools needed: the `signoff` command (the project's sign-off), OpenROAD and
+OpenSTA, OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`,
+Verilator 5, Icarus Verilog, KLayout's Python module in `$PYTHON_EXE`, and the
+sky130A PDK in `$PDK_ROOT` with `sky130_fd_sc_hd` and `sky130_sram_macros`.
+`make model` also needs the Debian package `rumur`.
+
+| Command | What it does |
+|---|---|
+| `bash .ci/run` | the test: function on the RTL, the flow through placement, the early sign-off checks and the floorplan check |
+| `make bench` | `signoff run --only lock,design,bench` on the RTL |
+| `make function` | bench and mutants |
+| `make synth`, `make floorplan`, `make place` | the flow, with a database saved after each stage in `build/flow` |
+| `make early` | `signoff run --early` on the placed database |
+| `make check-floorplan` | utilization, keep-outs, pin sides, macro orientation, supplies, routing layers and scan chains on the placed database |
+| `make checks` | scan shift simulation, four-state check, Gray-bus, clock and port timing reports |
+| `make check-faults` | each of the project's own checks on its deliberate bad input |
+| `make model` | the two Murphi models of the ordering protocol |
+| `make cases` | regenerate `tests/cases` from the reference model |
+
+`build/` holds every generated file and is never committed; make it a link
+to a cache folder if you like.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | one module per file |
+| `tb/` | the top-level testbench |
+| `model/` | reference model, case generator, Murphi models |
+| `tests/cases/` | generated test inputs and deliberate bad inputs |
+| `constraints/` | SDC for the `func` and `shift` modes |
+| `flow/` | ORFS settings and Tcl hooks (floorplan, grid, scan, clock) |
+| `scripts/` | the project's own checks and the layout picture |
+| `signoff/` | sign-off configuration, locked limits, pending items |
+| `doc/` | specification, interface, design review, ordering model |
+| `runs/` | run table, run records, layout pictures |
+
+Figures in this file come from commit HEAD~0 of the branch at the time of
+writing, as named in each run record.
