@@ -44,6 +44,11 @@ class Case:
             self.cycles += 4
         return record
 
+    def expect_head(self, record):
+        """Marks a descriptor that must meet an idle, running lane with an empty queue."""
+        self.model.records[record]["head_check"] = 1
+        return record
+
     def seq(self, lane):
         """Sequence number that lane's next beat will get."""
         return len(self.model.lanes[lane].records) % pm.SEQ_MOD
@@ -158,7 +163,8 @@ class Case:
 
 def record_words(rec, vec_base):
     words = [0] * RECW
-    words[0] = rec["kind"] | rec["lane"] << 4 | rec["phase"] << 8
+    words[0] = rec["kind"] | rec["lane"] << 4 | rec["phase"] << 8 | rec["dep_valid"] << 16
+    words[0] |= rec["head_check"] << 17 | rec["rule_slots"] << 20
     words[1] = rec["lane_index"]
     words[2] = vec_base + rec["vector_base"]
     words[3] = rec["length"]
@@ -216,7 +222,7 @@ def case_workload():
 
     # Head to vector on idle lanes, one at a time
     for lane in range(4):
-        case.shift(lane, 0x0660 + lane, 1, 1)
+        case.expect_head(case.shift(lane, 0x0660 + lane, 1, 1))
         case.idle(25)
 
     # After a 61-cycle HOLD, in which the sender gets about ten descriptors a lane ahead, a
@@ -688,8 +694,7 @@ def case_deps():
                     case.shift(lane, rng.getrandbits(16) & 0x7FFF, 0, 0, dep=(chain, running))
                 case.quiet(2)
 
-    # A VOID makes no scoreboard entry, so neither its own dependency on an outstanding descriptor
-    # nor an ordering rule holds it
+    # A VOID that the sender writes waits like any descriptor, for its own dependency and for a rule
     case.rules(1 << (4 * 2 + 0))
     target = case.seq(0)
     case.hold(0, 300)
@@ -699,6 +704,22 @@ def case_deps():
     case.shift(2, 0x0202, 1, 0)
     case.quiet(4)
     case.rules(0)
+    case.quiet(4)
+
+    # Head to vector on every idle lane: 5 cycles for a plain beat, 6 for one with dep_valid set,
+    # whether its target has completed or is in its own lane. A forward one becomes a VOID, whose
+    # idle vector does not show when it starts, so only the SHIFT behind it is checked.
+    for lane in range(4):
+        other = (lane + 1) % 4
+        case.quiet(8)
+        case.expect_head(case.shift(lane, 0x0600 | lane, 1, 0))
+        case.quiet(8)
+        case.expect_head(case.shift(lane, 0x0610 | lane, 1, 0, dep=(other, case.seq(other) - 1)))
+        case.quiet(8)
+        case.expect_head(case.shift(lane, 0x0620 | lane, 1, 0, dep=(lane, case.seq(lane) - 1)))
+        case.quiet(8)
+        case.shift(lane, 0x0630 | lane, 1, 0, dep=(other, case.seq(other) + 3))
+        case.shift(lane, 0x0640 | lane, 1, 0)
     case.quiet(4)
     return case
 
@@ -752,6 +773,24 @@ def case_ordering():
     for index in range(30):
         for lane in (1, 2, 3):
             case.shift(lane, rng.getrandbits(16) & 0x7FFF, 0, 0)
+    case.rules(0)
+    case.quiet(10)
+
+    # Head to vector on every idle lane under a rule: 5 cycles while the named lane has nothing
+    # outstanding, 6 with dep_valid set as well, and no fewer than 6 while the named lane's
+    # one-cycle HOLD is outstanding
+    for lane in range(4):
+        other = (lane + 1) % 4
+        case.rules(1 << (4 * lane + other))
+        case.quiet(8)
+        case.expect_head(case.shift(lane, 0x8650 | lane, 1, 0))
+        case.quiet(8)
+        completed = (lane + 2) % 4
+        case.expect_head(case.shift(lane, 0x8660 | lane, 1, 0, dep=(completed, case.seq(completed) - 1)))
+        case.quiet(8)
+        case.hold(other, 0)
+        case.shift(lane, 0x8670 | lane, 1, 0)
+        case.quiet(4)
     case.rules(0)
     case.quiet(10)
     return case

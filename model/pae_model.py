@@ -302,6 +302,7 @@ class Model:
                     targets.append(self.lanes[dep_lane].records[accepted - back])
 
         # Ordering rules
+        dep_targets = len(targets)
         if not void:
             for other in range(4):
                 if other != lane and (self.rules >> (4 * lane + other)) & 1:
@@ -319,6 +320,8 @@ class Model:
             "word": word, "tset": tset_index, "targets": targets, "ratio": state.ratio,
             "fail": FAIL_NO, "limit": 0, "strobe_phase": 0, "wait_kind": 0, "pin": 0, "level": 0,
             "first_clock": 0, "device": (DEVICE_FROM_POLL, 0),
+            "dep_valid": (beat >> 59) & 1, "head_check": 0,
+            "rule_slots": ((1 << len(targets)) - 1) & ~((1 << dep_targets) - 1),
         }
         record["idle_in"] = self.idle_pair(state.protocol, state.frame_open)
         # A SHIFT paused by a capture restart is inside its own SPI frame

@@ -11,6 +11,8 @@ module ullswater_pae_tb;
 
   // Latency bounds of the interface document and the bench's own bounds
   localparam int HEAD_LIMIT = 9;
+  localparam int HEAD_IDLE = 5;
+  localparam int HEAD_ENTRIES = 6;
   localparam int VALID_EDGE = 5;
   localparam int READY_TO_LAST = 19;
   localparam int DEP_SLACK = 9;
@@ -18,6 +20,7 @@ module ullswater_pae_tb;
   localparam int RESUME_MAX = 4;
   localparam int CPL_EARLY = 2;
   localparam int CPL_LATE = 4;
+  localparam int CLASS_MARGIN = 4;
 
   // Candidate modes
   localparam int M_GAP = 0;
@@ -226,6 +229,7 @@ module ullswater_pae_tb;
   // Figures
   int head_max;
   int head_count;
+  int head_held [4][2];
   int resume_max;
   int resume_count;
   int fill_start;
@@ -339,6 +343,18 @@ module ullswater_pae_tb;
 
   function automatic int rtarget(int r, int i);
     return rw(r, 16 + i) - 1;
+  endfunction
+
+  function automatic int rdep_valid(int r);
+    return (rw(r, 0) >> 16) & 1;
+  endfunction
+
+  function automatic int rhead_check(int r);
+    return (rw(r, 0) >> 17) & 1;
+  endfunction
+
+  function automatic int rrule_slot(int r, int i);
+    return (rw(r, 0) >> (20 + i)) & 1;
   endfunction
 
   function automatic int rhas_targets(int r);
@@ -569,6 +585,69 @@ module ullswater_pae_tb;
     n.paused = 0;
   endfunction
 
+  // Head to vector
+
+  // A descriptor that met an idle, running lane with an empty queue and was not held in the skid
+  // register is held to the exact figure
+  function automatic int head_exact(int r, cand_t c);
+    return (head_candidate[r] != 0 && stall[r] == 0 && c.restart == 0) ? 1 : 0;
+  endfunction
+
+  // Cycles in which its first vector may be at the port. The ingress classifies a target against
+  // counts that the port shows only through cpl_credit, so a target that completed within
+  // CLASS_MARGIN cycles of the acceptance leaves both figures open. A beat that may need two
+  // entries keeps the limit of 9.
+  function automatic void head_window(int r, output int first, output int last);
+    int acc;
+    int entries;
+    int waits_sure;
+    int waits_maybe;
+    acc = acc_cycle[r];
+    entries = 0;
+    waits_sure = rdep_valid(r);
+    waits_maybe = rdep_valid(r);
+    for (int i = 0; i < 4; i++) begin
+      int tg;
+      int done;
+      int open;
+      tg = rtarget(r, i);
+      if (tg < 0)
+        continue;
+      done = (cpl_cycle[tg] != NEVER && cpl_cycle[tg] <= acc - CLASS_MARGIN) ? 1 : 0;
+      open = (cpl_cycle[tg] == NEVER || cpl_cycle[tg] > acc + CLASS_MARGIN) ? 1 : 0;
+      if (done == 0)
+        entries++;
+      if (rrule_slot(r, i) != 0 && open != 0)
+        waits_sure = 1;
+      if (rrule_slot(r, i) != 0 && done == 0)
+        waits_maybe = 1;
+    end
+    first = acc + 3 + ((waits_sure != 0) ? HEAD_ENTRIES : HEAD_IDLE);
+    last = acc + 3 + ((waits_maybe != 0) ? HEAD_ENTRIES : HEAD_IDLE);
+    if (entries >= 2)
+      last = acc + 3 + HEAD_LIMIT;
+  endfunction
+
+  // The record that a lane holds to an exact head-to-vector figure in cycle t, or -1
+  function automatic int head_due(int lane, int t);
+    for (int i = 0; i < ncand[lane]; i++) begin
+      cand_t c;
+      int r;
+      int first;
+      int last;
+      c = cand[lane][i];
+      if (c.mode != M_GAP || c.d >= lane_list[lane].size())
+        continue;
+      r = lane_list[lane][c.d];
+      if (acc_cycle[r] < 0 || head_exact(r, c) == 0)
+        continue;
+      head_window(r, first, last);
+      if (first == last && t <= last)
+        return r;
+    end
+    return -1;
+  endfunction
+
   function automatic void gen_gap(int lane, cand_t c, int t, ref succ_t out[$]);
     cand_t n;
     int r;
@@ -581,6 +660,8 @@ module ullswater_pae_tb;
     int binding;
     int at_once;
     int not_at_once;
+    int head_first;
+    int head_last;
     idle = idle_before(lane, c.d);
     at_once = (c.next_rule == NEXT_AT_ONCE && t == c.prev_end + 1) ? 1 : 0;
     not_at_once = (c.next_rule == NEXT_NOT_AT_ONCE && t == c.prev_end + 1) ? 1 : 0;
@@ -606,13 +687,19 @@ module ullswater_pae_tb;
       return;
     end
 
+    if (head_exact(r, c) != 0) begin
+      head_window(r, head_first, head_last);
+    end else begin
+      head_first = acc_cycle[r] + 4;
+      head_last = acc_cycle[r] + HEAD_LIMIT + 3 + stall[r];
+    end
     smin = c.prev_end + 1;
-    if (acc_cycle[r] + 4 > smin)
-      smin = acc_cycle[r] + 4;
+    if (head_first > smin)
+      smin = head_first;
     smax = c.prev_end + 1;
     binding = 1;
-    if (acc_cycle[r] + HEAD_LIMIT + 3 + stall[r] > smax) begin
-      smax = acc_cycle[r] + HEAD_LIMIT + 3 + stall[r];
+    if (head_last > smax) begin
+      smax = head_last;
       binding = 0;
     end
     if (c.since + 5 > smax) begin
@@ -984,6 +1071,7 @@ module ullswater_pae_tb;
     succ_t keep [$];
     int strobe_kind;
     int agree;
+    int all_started;
     logic [15:0] s;
     lane_drove[lane] = 0;
     if (lane_dead[lane] != 0) begin
@@ -997,7 +1085,13 @@ module ullswater_pae_tb;
       if (all[i].v == v && (all[i].tset < 0 || all[i].tset == ti))
         keep.push_back(all[i]);
     if (keep.size() == 0) begin
-      error($sformatf("lane %0d vector mismatch", lane));
+      int due;
+      due = head_due(lane, t);
+      if (due >= 0)
+        error($sformatf("lane %0d head to vector: record %0d, accepted at cycle %0d into an idle lane, misses its cycle",
+                        lane, due, acc_cycle[due]));
+      else
+        error($sformatf("lane %0d vector mismatch", lane));
       dump_lane(lane, v, ti, all);
       lane_dead[lane] = 1;
       return;
@@ -1093,6 +1187,10 @@ module ullswater_pae_tb;
     end
 
     // Record starts and ends
+    all_started = 1;
+    foreach (keep[i])
+      if (keep[i].started == 0 || keep[i].started != keep[0].started)
+        all_started = 0;
     foreach (keep[i]) begin
       if (keep[i].started != 0) begin
         int r;
@@ -1103,11 +1201,22 @@ module ullswater_pae_tb;
             pressure_count--;
         end
         start_last[r] = t;
-        if (keep.size() == 1 && head_candidate[r] == 1 && stall[r] == 0) begin
+        // A HOLD, CONFIG or VOID shows only idle vectors, so the port does not tell when it started
+        if (all_started != 0 && head_candidate[r] == 1 && head_exact(r, keep[i].c) != 0 &&
+            (rkind(r) == K_SHIFT || rkind(r) == K_WAIT)) begin
+          int first;
+          int last;
           head_candidate[r] = 2;
-          head_count++;
-          if (t - (acc_cycle[r] + 3) > head_max)
-            head_max = t - (acc_cycle[r] + 3);
+          head_window(r, first, last);
+          if (first == last) begin
+            head_candidate[r] = 3;
+            head_held[lane][(first == acc_cycle[r] + 3 + HEAD_IDLE) ? 0 : 1]++;
+          end
+          if (last == acc_cycle[r] + 3 + HEAD_IDLE) begin
+            head_count++;
+            if (t - (acc_cycle[r] + 3) > head_max)
+              head_max = t - (acc_cycle[r] + 3);
+          end
         end
       end
       if (keep[i].ended != 0) begin
@@ -1613,24 +1722,28 @@ module ullswater_pae_tb;
     end
   endtask
 
-  // A descriptor that arrives at an idle, running, unblocked lane with an empty queue
+  // A descriptor that arrives at an idle, running, unblocked lane with an empty queue, whatever
+  // timing the lane's earlier descriptors had
   task automatic head_mark(int t);
     for (int lane = 0; lane < 4; lane++) begin
       int r;
       int idx;
-      cand_t c;
+      int idle;
       idx = acc_count[lane] - 1;
       if (idx < 0)
         continue;
       r = lane_list[lane][idx];
-      if (acc_cycle[r] != t || ncand[lane] != 1)
+      if (acc_cycle[r] != t || ncand[lane] == 0 || drain_acc.size() != 0)
         continue;
-      c = cand[lane][0];
-      if (c.mode != M_GAP || c.d != idx || c.restart != 0 || c.prev_end >= t || drain_acc.size() != 0)
-        continue;
-      if (rhas_targets(r) != 0)
-        continue;
-      head_candidate[r] = 1;
+      idle = 1;
+      for (int i = 0; i < ncand[lane]; i++) begin
+        cand_t c;
+        c = cand[lane][i];
+        if (c.mode != M_GAP || c.d != idx || c.restart != 0 || c.prev_end >= t)
+          idle = 0;
+      end
+      if (idle != 0)
+        head_candidate[r] = 1;
     end
   endtask
 
@@ -1708,6 +1821,14 @@ module ullswater_pae_tb;
                           fill_end - fill_start));
       end
     end
+    $display("head to vector held exactly, lanes 0 to 3: at 5 cycles %0d %0d %0d %0d, at 6 cycles %0d %0d %0d %0d",
+             head_held[0][0], head_held[1][0], head_held[2][0], head_held[3][0], head_held[0][1],
+             head_held[1][1], head_held[2][1], head_held[3][1]);
+    if (errors == 0)
+      for (int r = 0; r < rec_count; r++)
+        if (rhead_check(r) != 0 && head_candidate[r] != 3)
+          error($sformatf("record %0d (lane %0d, accepted at cycle %0d) met no idle lane, so its head to vector went unchecked",
+                          r, rlane(r), acc_cycle[r]));
     if (head_count > 0)
       $display("FIGURE head_to_vector_cycles %0d", head_max);
     if (resume_count > 0)
@@ -1749,6 +1870,8 @@ module ullswater_pae_tb;
       pe_min_delay[lane] = 1000.0;
       lane_dead[lane] = 0;
       ncand[lane] = 0;
+      head_held[lane][0] = 0;
+      head_held[lane][1] = 0;
       acc_count[lane] = 0;
       cpl_index[lane] = 0;
       check_index[lane] = 0;

@@ -1,0 +1,389 @@
+Ullswater-PAE verification
+==========================
+
+The engine is verified at its ports by one self-checking testbench,
+``ullswater_pae_tb`` in ``tb/ullswater_pae_tb.sv``. It plays the sender, the
+pin electronics and the devices on every lane, and checks every output in
+every cycle against the interface document (Ullswater-PAE interface). Each
+run reads one case, ``tests/cases/NAME.hex``, chosen with ``+test=NAME``. The
+cases are written by ``python3 model/gen_cases.py`` (``make cases``) from the
+reference model ``model/pae_model.py``. A case holds the sender's commands
+(beats, pauses, resets, pin-electronics settings) and, for every lane beat,
+the model's record: the descriptor's vectors, its targets, its expected
+outcome and the idle vectors around it. The generator must be run again after
+any change to the model or to a case.
+
+The model fixes what a lane shows and in which order, and the bench fixes
+when. Where the interface document leaves timing free, the lane checker keeps
+every timing that the document allows (a candidate) and drops each one that
+the port contradicts. A lane fails when no candidate is left. Everything else
+is exact. The signoff command builds the bench with Verilator and runs it
+once for each ``+test=`` argument. A run passes when it ends with
+``BENCH PASS``.
+
+How the bench checks
+--------------------
+
+Each lane's 32 bits of ``vec_state`` are compared in every cycle, idle cycles
+included, with the model's vectors for that lane's descriptors in acceptance
+order. The rules held exactly are these:
+
+* Descriptors of a lane follow each other with no gap when the next one is
+  queued and free to start, one-cycle descriptors (CONFIG, VOID, HOLD 0)
+  included.
+* A descriptor that meets an idle, running lane with an empty queue, with no
+  drain pending and without being held in the skid register by a low
+  ``desc_ready``, is at the port 5 cycles after its head instant
+  (acceptance + 3). A beat with ``dep_valid`` set, or under a rule that
+  names a lane with an outstanding descriptor, takes 6, also when its target
+  has already completed.
+* A WAIT ends 5 cycles after the ready instant (strobe at the port + 14), and
+  the next descriptor starts 6 cycles after it. A WAIT that no ready ends
+  lasts exactly ``wait_limit`` cycles (1 taken as 2, 0 as 65,536).
+* Poll, flush and idle cycles show the vectors of the interface document. A
+  poll cut by a ready shows no strobe in its last cycle. A WAIT ended by its
+  limit on a strobe phase shows the strobe unless the next descriptor starts
+  in the following cycle, and the bench keeps both outcomes until that cycle
+  decides.
+* ``cpl_credit`` and ``cpl_fail`` come in lane order, agree with the model
+  (VOID, WAIT ended by its limit) and with what the vectors showed.
+* ``vec_tset`` is the set in force and changes only to the next selected set.
+  Every descriptor's vectors carry the set in force at its acceptance.
+* ``desc_ready``, ``cpl_credit``, ``cpl_fail`` and ``vec_valid`` are 0 while
+  ``rst_core_n`` is low and for two cycles after. ``vec_valid`` rises at the
+  fifth rising edge of ``clk_core`` after ``rst_core_n`` rises.
+* After a timing-set write, a select or a rules beat, ``desc_ready`` is 0 from
+  the next cycle until every earlier lane beat has completed. It may rise in
+  the cycle of the last ``cpl_credit`` pulse, not before.
+
+The devices answer each poll from their program (ready from poll k, never, or
+from the k-th poll after a capture restart) and build every sample from the
+pin levels at the port, so a driven pin reads as driven. Samples of strobes
+that are not polls look ready (all ones), so a sample paired with the wrong
+strobe record ends a WAIT early and is seen. The pin electronics gives one
+``rclkN`` edge per strobe cycle, 1 to 9 cycles after the cycle began, at the
+lane's own offset and a random phase, with ``capN_data`` changing 1.0 to 9.0
+ns after the previous edge, edges at least 20 ns apart and 10 ns high.
+
+The generator marks the descriptors that a case means to meet an idle lane.
+If the bench did not hold one of them to the exact head-to-vector figure, the
+run fails, so that a change to the case cannot quietly turn the check off. A
+run prints how many descriptors each lane held to 5 and to 6 cycles. Over the
+eleven runs these were 168 at 5 cycles (36, 41, 46 and 45 on lanes 0 to 3)
+and 82 at 6 cycles (20, 20, 21 and 21).
+
+Every check was seen to fail on a bad input, with the fault put into a copy
+of the bench or of a case under ``build/``. For the head-to-vector check
+these were a case in which one record's ``dep_valid`` flag was cleared, one
+in which a record was given an outstanding rule target, and bench copies
+with either figure moved by one cycle. Each failed with ``head to vector``
+and the record and its acceptance cycle.
+
+Runs
+----
+
+Cycles and runtimes are from the signoff bench run of 20 December 2026,
+commit 6ba7333. Each run uses Verilator 5.046 on one thread. Cycles are
+taken from the simulated time at the end of the run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 64 11 11
+
+   * - Run
+     - What it covers
+     - Cycles
+     - Runtime
+   * - ``workload``
+     - One descriptor on each idle lane (head to vector), then sustained
+       traffic on all four lanes (SPI ratio 2, JTAG 3, I2C 4, PARALLEL 2,
+       2,930 descriptors). After a 61-cycle HOLD the sender runs 1,600
+       cycles at exactly 4 cycles a descriptor (one beat every cycle), then
+       longer descriptors and WAITs ready after 0 to 2 polls, at lane offsets
+       of 1.5 to 8.5 cycles. Fill below 1000 per mille fails the run. Prints
+       fill, head to vector and ready to resume, and gives the activity for
+       power.
+     - 6,250
+     - 0.33 s
+   * - ``handshake``
+     - WAITs of every kind (ready level with both codes, clock stretch on
+       I2C and PARALLEL, returned clock on JTAG and PARALLEL), ready after 0
+       to 13 polls, back-to-back WAITs whose late polls are ready, a ready
+       pin that the engine drives, limits of 1, 37, 300, 611 and 0, a limit
+       expiring beside three running lanes, and last cycles on the strobe
+       phase ended by a ready or by the limit.
+     - 2,900
+     - 0.10 s
+   * - ``lanes``
+     - Ratios 2, 3, 7 and 13 with offsets from 1 to 9 cycles, then the
+       offsets reversed and strobes on the falling phase. 88 WAITs, each
+       ready at its k-th poll, among SHIFT strobes whose samples look ready.
+     - 2,330
+     - 0.06 s
+   * - ``core_reset``
+     - ``rst_core_n`` alone in mid-traffic twice, with the lane clocks
+       running and lane 0's 512 credits spent behind a WAIT, and with the
+       clocks stopped during WAITs. A beat and an ``rclkN`` edge in the first
+       cycle after each reset. Credits, sequence numbers from 0, rules and
+       the set in force return to their reset values, and the table keeps
+       its contents.
+     - 1,830
+     - 0.07 s
+   * - ``cap_reset``
+     - Each ``rst_capN_n`` alone in mid-traffic, twice per lane (lane clock
+       running and stopped), asserted up to 0.05 ns before a ``clk_core``
+       edge, with an ``rclkN`` edge in the first cycle after release, and the
+       shortest pulse (24.1 ns) on lane 1. The other lanes' WAITs keep exact
+       timing. After each restart a WAIT answered only from its second poll
+       after the restart, a WAIT that spans a restart, and one whose limit
+       ends inside it.
+     - 4,500
+     - 0.15 s
+   * - ``deps``
+     - Dependency chains, own-lane and forward dependencies, dependencies on
+       completed descriptors and on a VOID, 60 waiters on one target, 40
+       random dependencies, sequence numbers past 4096 and both edges of the
+       2048 window. Every lane's dependencies with the scoreboard filled by
+       0, 12, 24 and 36 waiters of another lane, in two passes 16 sequence
+       numbers apart. Sent VOIDs that wait for a dependency and for a rule.
+       Last, on every idle lane, a plain beat (5 cycles) and beats with
+       ``dep_valid`` set on a completed, an own-lane and a forward target
+       (6 cycles).
+     - 21,800
+     - 0.73 s
+   * - ``ordering``
+     - Ordering rules under traffic (one, three and all pairs, own-lane bits
+       ignored), rule changes and their drains, rules with dependencies that
+       need several entries, rules filling the scoreboard. Last, on every
+       idle lane, a beat under a rule whose named lane has nothing
+       outstanding (5 cycles), one with ``dep_valid`` set as well (6 cycles),
+       and one behind the named lane's outstanding HOLD.
+     - 2,000
+     - 0.08 s
+   * - ``config``
+     - Defaults after reset, ratios 0, 1, 81 and 127 clamped, every
+       protocol, timing-set writes in both half orders under traffic, selects
+       and drains, rewriting the set in force, reserved beats, ignored bits
+       set, 24 random protocol and ratio changes, SPI frames across HOLD and
+       WAIT, JTAG TMS.
+     - 1,750
+     - 0.06 s
+   * - ``extremes``
+     - Lanes at ratio 80 beside lanes at ratio 2 whose edges are crowded to
+       exactly 20 ns, WAITs on every lane, strobe phase 79 and strobe on the
+       falling phase.
+     - 1,750
+     - 0.05 s
+   * - ``mix_a``, ``mix_b``
+     - 900 random beats each: every descriptor kind, random dependencies
+       (some forward), rule changes, timing-set writes and selects, reserved
+       beats, protocol and ratio changes up to 80, sender pauses and random
+       lane offsets.
+     - 23,900 and 33,800
+     - 0.65 s and 0.78 s
+
+The eleven runs take 2.98 s of simulation together, against the 40 s that
+signoff allows for all of them, and each stays far below the time limit of a
+mutant run. The bench check, with its Verilator build, took 45 s.
+
+Review cases
+------------
+
+The cases of the design review (Design review) that the bench covers are
+checked in these places.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Case
+     - Where it is checked
+   * - R1
+     - ``deps``, ``mix_a`` and ``mix_b``: dependencies by implicit sequence
+       number across every lane.
+   * - R2
+     - ``config``: both halves of a timing-set entry in either order.
+   * - R3, R5
+     - ``workload``: fill of 1000 per mille over the window that ends when
+       the first lane runs out, and no gap between descriptors.
+   * - R4
+     - ``lanes``: each WAIT is ready at exactly its k-th poll across ratios
+       and offsets.
+   * - R6
+     - ``deps``: forward dependencies become VOIDs with ``cpl_fail`` that
+       keep their sequence numbers.
+   * - R7
+     - ``config`` and ``ordering``: ratio and protocol changes in queue
+       order, drains for writes, selects and rule changes.
+   * - R8
+     - ``handshake``: credits returned on completion and WAITs ended by
+       their limit with ``cpl_fail``.
+   * - R9
+     - ``core_reset`` and ``cap_reset``: resets with the lane clocks running
+       and stopped, and exact pairing after the restart.
+   * - C1
+     - ``handshake``: lane 0's WAIT is ready only from poll 13, 50 cycles in.
+       Every WAIT with k above 0 in ``lanes``, ``extremes`` and the mixes.
+   * - C2
+     - ``extremes``: ratio 80 and ratio 2 lanes side by side, with WAITs
+       ready at given polls on all of them.
+   * - C3
+     - ``cap_reset``: lane 0 at ratio 4 with 100 ns pin-electronics delay.
+       After each restart a WAIT ready only at its second poll after the
+       restart must end exactly.
+   * - C4
+     - ``cap_reset``: assertions 0.05 to 0.1 ns before a ``clk_core`` edge
+       while other lanes' WAITs complete. RTL simulation cannot show
+       metastability, so the synchronizer itself is left to the crossings
+       check.
+   * - C5
+     - ``config``: a 301-cycle HOLD under set 17, a select of set 200, then a
+       lane 1 descriptor, which must wait for the drain and carry set 200.
+   * - C6
+     - ``core_reset``: lane 0's 512 credits spent behind a WAIT that is
+       never ready, the sender blocked, then a core reset. The sender
+       restores its credits, restarts at sequence 0 and sends in the first
+       cycle after.
+   * - D1, D2, D4
+     - ``handshake`` (and ``extremes`` for D2): back-to-back WAITs with
+       ready late polls, no strobe in a poll's cut last cycle, limit 1.
+   * - D5
+     - ``deps``, ``mix_a`` and ``mix_b``: a VOID that the sender writes
+       waits for its dependency and its rules.
+
+R10 to R15 are covered by the scan shift simulation and the physical checks,
+not by this bench.
+
+Random starts
+-------------
+
+Signoff's gate-level runs start from three random states and from all ones,
+and the bench sets all of its own state before use. On the RTL the same is
+emulated with a Verilator build under ``build/`` made with ``--x-assign
+unique --x-initial unique`` and run with ``+verilator+rand+reset+2
++verilator+seed+N``, or ``+verilator+rand+reset+1`` for all ones. With the
+bench and cases described here every run passes for seeds 1 to 12 and from
+all ones. Signoff's mutant check also repeats every run without a mutant
+from an all-ones start, and all passed. On the RTL before the fix of case D3
+the same build failed ``lanes`` for seeds 3, 6, 9 and 10, so the emulation
+reaches that fault. It must be run again whenever ``pae_capture`` or
+``pae_deskew`` changes.
+
+Mutants
+-------
+
+From the signoff mutant run of 20 December 2026, commit 6ba7333, with four
+threads in 269 s:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 18 42
+
+   * - Draw
+     - Caught
+     - Bar
+     - Not counted
+   * - all modules
+     - 28 of 30 (93.3%)
+     - 85%
+     - 2 proved equivalent, 1 set aside
+   * - control logic
+     - 19 of 20 (95%)
+     - 70%
+     -
+
+Signoff also set aside 6 mutants without proof and drew others in their
+place, because each changed only a RAM's idle pins, unused reads or word
+order, or scan mode. A lane whose straight path into an empty head buffer is
+disabled reaches the port 2 cycles late, which the exact head-to-vector figure catches (mutants
+91 and 93, lanes 0 and 3, caught by ``lanes``). The three survivors change
+nothing that a legal input can show at the ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 58
+
+   * - Mutant
+     - Change
+     - Why no port shows it
+   * - 8
+     - Lane 1's write-pointer synchronizer, core side, loses the reset of
+       its output flop.
+     - Its first flop is still reset, so the output follows it to 0 at the
+       first ``clk_core`` edge of a reset. The lane's core half stays in
+       reset longer than that, and nothing reads the pointer until it is out.
+   * - 9
+     - Lane 1's clock mux has its test-clock input stuck at 0.
+     - That input is selected only with ``test_mode`` at 1. Function in test
+       mode is not specified, and scan shift is the scan simulation's job.
+   * - 99
+     - Lane 3's head is taken as waiting (``waits`` flag 1) in the blocking
+       test.
+     - A valid scoreboard entry names only a descriptor for which the ingress
+       made it, and that descriptor carries the ``waits`` flag, so forcing
+       the flag changes nothing.
+
+The bench's own bounds
+----------------------
+
+Where the interface document gives no figure, the bench uses these bounds.
+They are chosen loose enough for any design that meets the document and
+tight enough to catch a lost or stuck descriptor.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Event
+     - Bound
+   * - Start of a dependent descriptor after its target's last vector
+     - within 9 cycles
+   * - Start of a descriptor that meets a busy lane
+     - within 12 cycles of its acceptance, plus the cycles in which
+       ``desc_ready`` was low
+   * - A target whose ``cpl_credit`` pulse is within 4 cycles of a beat's
+       acceptance
+     - counts as outstanding or not, so that beat may take 5 or 6 cycles
+   * - Head to vector of a beat that may need two scoreboard entries
+     - 6 to 9 cycles
+   * - Pause of a lane after ``rst_capN_n`` asserts
+     - within 9 cycles, plus one bus cycle for an idle lane or a HOLD
+   * - Start of the flush after the pause or the release
+     - 16 to 26 cycles
+   * - Resume of a paused descriptor after the flush
+     - within 4 cycles
+   * - ``cpl_credit`` against the descriptor's last vector at the port
+     - 2 cycles before to 4 cycles after
+   * - Rise of ``desc_ready`` after a drain's last completion
+     - within 16 cycles
+   * - ``desc_ready`` low outside drains, with no scoreboard entry
+       outstanding
+     - at most 3 cycles
+
+What the bench does not check
+-----------------------------
+
+* Scan. ``test_mode`` and ``scan_en`` stay 0, ``scan_in`` is random and
+  ``scan_out`` is not read.
+* ``vec_state`` and ``vec_tset`` while ``vec_valid`` is 0.
+* Capture data other than the pin that a WAIT watches, which never reaches a
+  port.
+* Samples later than the capture contract allows, and senders that overdraw
+  their credits. The interface document leaves both undefined.
+* A WAIT whose ready instant falls in the last 6 cycles of its limit, where
+  either outcome is allowed. The generator refuses such cases.
+* Polls of a WAIT with a ready-from-poll-k device across a capture reset,
+  because the outcome depends on which samples the reset drops. WAITs that
+  span a restart use a device that answers only after it.
+* The scoreboard depth and the number of entries. The bench sees the stalls
+  but cannot hold ``desc_ready`` to falling at most two beats after a beat
+  that waits for entries, or see that a dependency and a rule on one target
+  make two entries, because the interface document does not give the depth.
+  A beat lost to an overfull skid buffer would still show in the lane
+  checks.
+* When a HOLD, CONFIG or VOID that meets an idle lane starts, because it
+  shows only idle vectors. It is held to the same window, which bounds the
+  descriptor behind it.
+* The exact figure of a beat under a rule whose named lane is still running
+  a descriptor. It waits for that descriptor, and the bench holds it to at
+  least 6 cycles and to its own bound after the target.
