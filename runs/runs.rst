@@ -40,14 +40,14 @@ stage reached.
      - not run
      - 24,716 cells
    * - P3
-     - commit cf9cc3e, depth 48
+     - commit efdce62, depth 48
      - detailed placement
-     - +0.775
+     - +1.199
      - 0.00
      - +0.147
      - not run
      - not run
-     - 28,895 cells; 323,468 um2 scan-mapped at the floorplan
+     - 28,727 cells; 322,821 um2 scan-mapped at the floorplan
    * - C1
      - P3 placement
      - clock tree (exploratory)
@@ -58,5 +58,4 @@ stage reached.
      - not run
      - clk_core insertion 3.45 to 3.62 ns, skew 0.80 ns
 
-Records: `P1 to P3, first placement <first_placement.rst>`_ and
-`C1, first clock tree <first_clock_tree.rst>`_.
+Records: P1 to P3 in ``first_placement.rst``, C1 in ``first_clock_tree.rst``.

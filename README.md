@@ -30,11 +30,11 @@ routing, GDS and the full `signoff` run are the next work (see Open).
 | Queue head to vector port | at most 9 cycles | 5 | bench, worst over all runs |
 | Ready to resume | at most 7 cycles | 6 | bench, worst over all runs |
 | Issue decision | one cycle | one cycle (registered inputs and outputs) | RTL |
-| Placed setup at ss, func, ideal clocks | no worse than -0.6 ns | +0.775 ns (TNS 0) | P3 |
+| Placed setup at ss, func, ideal clocks | no worse than -0.6 ns | +1.199 ns (TNS 0) | P3 |
 | Placed hold at ff, ideal clocks | | +0.147 ns | P3 |
-| Starting utilization | 46% | 46.0% | P3 floorplan |
-| Outline | 1.5:1, wider than tall | 2498.3 x 1672.8 um die, core 1.50:1 | P3 |
-| Cells | about 35,000 planned | 28,895 synthesized at SCOREBOARD_DEPTH 48 | P3 |
+| Starting utilization | 46% | 46.1% | P3 floorplan |
+| Outline | 1.5:1, wider than tall | 2497.8 x 1672.8 um die, core 2477.6 x 1651.0 um (1.50:1) | P3 |
+| Cells | about 35,000 planned | 28,727 synthesized at SCOREBOARD_DEPTH 48 | P3 |
 | Gray-bus delay and spread | under 10 ns, under 2.0 ns | 1.47 ns, 0.63 ns (placement estimate) | gray report on C1 |
 | clk_core insertion, skew | 3.0 to 3.4 ns, 0.6 ns | 3.45 to 3.62 ns, 0.80 ns: missed | clock report on C1 |
 | Lane clock insertion, skew | under 3.0 ns, 0.5 ns | 1.40 to 2.10 ns, 0.10 ns | clock report on C1 |
@@ -64,7 +64,7 @@ Open, each listed in `signoff/pending` with its figure:
 
 The plan sized the block at about 35,000 cells. The RTL implements every unit
 of the plan at full size, and at the largest accepted scoreboard depth (48)
-synthesis gives 28,895 cells; the plan's per-unit estimates for the config,
+synthesis gives 28,727 cells; the plan's per-unit estimates for the config,
 lane queues, timing-set table, merger and expanders were above what their
 function needs. No logic was added to reach a size.
 
