@@ -55,3 +55,11 @@ check-floorplan:
 check-floorplan-fault:
 	! $(FLOORPLAN_ENV) PAE_FLOORPLAN_EDIT=tests/cases/floorplan_turned_macro.tcl openroad -exit -no_init scripts/check_floorplan.tcl > build/check_floorplan_fault.log 2>&1
 	grep -q '^FAIL  macro_data_side/g_lane.*1.*u_queue' build/check_floorplan_fault.log
+	! $(FLOORPLAN_ENV) PAE_FLOORPLAN_EDIT=tests/cases/floorplan_scan_enable_cut.tcl openroad -exit -no_init scripts/check_floorplan.tcl > build/check_floorplan_fault.log 2>&1
+	grep -q '^FAIL  scan_enable: 1 scan flops' build/check_floorplan_fault.log
+
+# Layout picture of the placed database, committed in runs/
+.PHONY: picture
+picture:
+	PAE_ODB=$(FLOW_RESULTS)/3_place.odb PAE_BOXES=build/place_boxes.txt openroad -exit -no_init scripts/layout_boxes.tcl
+	$(PYTHON_EXE) scripts/layout_picture.py build/place_boxes.txt runs/placed.png 900

@@ -55,7 +55,7 @@ set sync_flops 0
 set plain_flops {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[regexp {__sdf} $master]} {
+    if {[regexp {__s(e)?df} $master]} {
         incr scan_flops
     } elseif {[regexp {__df[a-z]+_[0-9]+$} $master]} {
         if {[regexp {u_[a-z_]*sync} [$inst getName]]} {
@@ -271,7 +271,7 @@ judge [expr {$duplicates == 0}] chain_unique "$duplicates registers listed twice
 judge [expr {$domain_changes_without_lockup == 0}] chain_lockups "$lockups lockup latches, $domain_changes_without_lockup clock changes without one"
 set sequential 0
 foreach inst [$block getInsts] {
-    if {[regexp {__sdf} [[$inst getMaster] getName]]} {
+    if {[regexp {__s(e)?df} [[$inst getMaster] getName]]} {
         incr sequential
         set name [string map {\\ ""} [$inst getName]]
         if {![dict exists $chain_of $name]} {
@@ -288,6 +288,38 @@ foreach chain [dict keys $chains] {
     }
 }
 judge [expr {$sync_ends == 0}] chain_ends "$sync_ends chains end on a synchronizer's first stage"
+
+# Scan enable
+# Every scan flop must take scan_en on SCE through buffers alone, so that in shift each one loads only its chain
+# predecessor. This is the proof behind the shift constraints' false path into the synchronizers, which stay off the chains.
+proc driver_port {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set next NULL
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set inst [$candidate getInst]
+                if {[regexp {__(clk)?buf_} [[$inst getMaster] getName]]} {
+                    set next [[$inst findITerm A] getNet]
+                }
+            }
+        }
+        set net $next
+    }
+    return none
+}
+set wrong_enable 0
+foreach inst [$block getInsts] {
+    if {[regexp {__s(e)?df} [[$inst getMaster] getName]]} {
+        if {[driver_port [$inst findITerm SCE]] ne "scan_en"} {
+            incr wrong_enable
+        }
+    }
+}
+judge [expr {$wrong_enable == 0}] scan_enable "$wrong_enable scan flops whose SCE is not scan_en through buffers"
 
 puts "check_floorplan: [expr {$checks - $failures}] passed, $failures failed"
 exit [expr {$failures > 0}]

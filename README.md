@@ -14,10 +14,11 @@ six SRAM macros.
 
 ![Placed layout](runs/placed.png)
 
-The picture is the placed database of run P3 (standard cells coloured by
+The picture is the placed database of run P3, drawn by `make picture`
+(scripts/layout_boxes.tcl and scripts/layout_picture.py), with standard cells coloured by
 unit: scheduler purple, ingress cyan, expanders blue, lane queues brown,
 deskew red, capture green, merger orange; SRAM data pins red, control pins
-blue; soft blockages hatched).
+blue; soft blockages hatched.
 
 **Status: not signed off.** The design is placed at 12.0 ns. Clock trees,
 routing, GDS and the full `signoff` run are the next work (see Open).
