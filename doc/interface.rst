@@ -162,8 +162,10 @@ With ``A`` the lane's accepted count and ``C`` its completed count, a value
 ``s`` is forward when ``(s - A) mod 4096 < 2048``, outstanding when
 ``(s - C) mod 4096 < (A - C) mod 4096``, and completed otherwise. A sender
 names only descriptors among the last 2048 of a lane, so this is exact.
-A dependency may name the descriptor's own lane. It then completes before the
-descriptor reaches its lane's head, so it never delays it.
+A dependency may name the descriptor's own lane. It makes an entry like any
+other, so a descriptor that depends on the one right before it in its lane
+starts up to 3 cycles after that one's last vector instead of right behind
+it.
 
 Descriptor word
 ~~~~~~~~~~~~~~~

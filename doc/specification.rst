@@ -284,9 +284,15 @@ set may issue only when no valid entry names it as waiter. An entry is freed
 when its target completes.
 
 An entry made in the cycle in which its target completes must not miss that
-completion: the ingress classifies against completed counts that already
-include the completions of the current cycle, or the scheduler frees an
-entry whose target is already complete. The ordering model checks this case.
+completion. The ingress classifies against completed counts that include the
+current cycle's completions, drops a pending entry whose target completes
+before the entry is written, and the scheduler drops one whose target
+completes in the cycle in which it is written. A beat that needs entries
+waits in the ingress until the last of them is written, and its queue write
+follows one cycle later, so that its lane cannot issue it before every entry
+exists. A ``wait_done`` that finds no WAIT in progress (a ready taken in the
+last cycle of a limit with nothing queued) is dropped by the expander. The
+ordering models (Ordering model, Decisions) found each of these cases.
 
 Memories
 --------
