@@ -159,6 +159,10 @@ argument.
 Faults found during design
 --------------------------
 
+The ordering models found nine more cases in the plan's issue pipeline and
+scoreboard. They are listed with their decisions and tests in the ordering
+model document (Ordering model, Decisions and Counterexamples and tests).
+
 The unit and top-level benches found these faults in the specification
 while the RTL was written. Each was fixed in the specification first, then in
 the RTL and the reference model.

@@ -58,4 +58,11 @@ stage reached.
      - not run
      - clk_core insertion 3.45 to 3.62 ns, skew 0.80 ns
 
+CI1 is the continuous-integration script run on a clean clone of commit
+46c0b0b with an empty home folder: lock, design, bench and mutants in 213 s
+beside the flow through placement in 884 s (synthesis again 28,727 cells,
+the same core), then the early sign-off checks (exceptions, constrained, sdc,
+taps) in 136 s and the floorplan check (56 items) in 7 s. Every step passed,
+18 minutes in all.
+
 Records: P1 to P3 in ``first_placement.rst``, C1 in ``first_clock_tree.rst``.

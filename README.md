@@ -28,46 +28,53 @@ routing, GDS and the full `signoff` run are the next work (see Open).
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Vector fill, sustained workload | 1000 per mille | 1000 | bench `workload` |
-| Queue head to vector port | at most 9 cycles | 5 | bench, worst over all runs |
+| Queue head to vector port | at most 9 cycles | 5 (6 with a dependency) | bench, worst over all runs |
 | Ready to resume | at most 7 cycles | 6 | bench, worst over all runs |
-| Issue decision | one cycle | one cycle (registered inputs and outputs) | RTL |
-| Placed setup at ss, func, ideal clocks | no worse than -0.6 ns | +1.199 ns (TNS 0) | P3 |
-| Placed hold at ff, ideal clocks | | +0.147 ns | P3 |
+| Issue decision | one cycle | one cycle from registered inputs | RTL, pipeline model |
+| Placed setup at ss, func, ideal clocks | no worse than -0.6 ns | +1.199 ns, TNS 0 | P3 |
+| Placed hold at ff, ideal clocks | 0 | +0.147 ns | P3 |
 | Starting utilization | 46% | 46.1% | P3 floorplan |
-| Outline | 1.5:1, wider than tall | 2497.8 x 1672.8 um die, core 2477.6 x 1651.0 um (1.50:1) | P3 |
+| Outline | 1.5:1, wider than tall | die 2497.8 x 1672.8 um, core 2477.6 x 1651.0 um | P3 |
 | Cells | about 35,000 planned | 28,727 synthesized at SCOREBOARD_DEPTH 48 | P3 |
-| Gray-bus delay and spread | under 10 ns, under 2.0 ns | 1.47 ns, 0.63 ns (placement estimate) | gray report on C1 |
-| clk_core insertion, skew | 3.0 to 3.4 ns, 0.6 ns | 3.45 to 3.62 ns, 0.80 ns: missed | clock report on C1 |
-| Lane clock insertion, skew | under 3.0 ns, 0.5 ns | 1.40 to 2.10 ns, 0.10 ns | clock report on C1 |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | signoff mutants, CI1 |
+| Gray-bus delay and spread | under 10 ns and 2.0 ns | 1.47 ns and 0.63 ns, placement estimate | gray report on C1 |
+| clk_core insertion and skew | 3.0 to 3.4 ns, 0.6 ns | 3.45 to 3.62 ns, 0.80 ns: missed | clock report on C1 |
+| Lane clock insertion and skew | under 3.0 ns, 0.5 ns | 1.40 to 2.10 ns, 0.10 ns | clock report on C1 |
+| Scan shift hold | 0 | -4.36 ns at ss: missed | clock report on C1 |
 | Static IR drop | 3% per rail | not run yet | |
 | Routed timing, DRC, LVS, antennas | sign-off | not run yet | |
 
-Run names are those of [runs/runs.rst](runs/runs.rst). C1 is an exploratory
-clock tree on the P3 placement, not a sign-off figure.
+Runs are named in [runs/runs.rst](runs/runs.rst). P3 is the placement of
+the RTL at commit efdce62, CI1 the CI script on a clean clone of commit
+46c0b0b, and C1 an exploratory clock tree on P3 that is not a sign-off
+figure. The bench figures come from the same CI1 run.
 
 ## Closed and open
 
-Closed: the specification (`doc/specification.rst`, `doc/interface.rst`), the
-design review table (`doc/design_review.rst`), the ordering-protocol models
-(`model/murphi`, `make model`), the RTL of every unit at full size, the
-reference model and self-checking testbench, the constraints for both modes,
-and the flow through placement with the floorplan, power grid and scan chains
-of the plan.
+Closed: the specification (doc/specification.rst and doc/interface.rst), the
+design review table (doc/design_review.rst), the ordering-protocol models
+(doc/ordering_model.rst, `make model`), the RTL of every unit at full size,
+the reference model and the self-checking testbench (doc/verification.rst),
+constraints for both modes, and the flow through placement with the
+floorplan, power grid and scan chains of the plan. CI runs the bench and
+mutants, the flow through placement, `signoff run --early` and the floorplan
+check.
 
 Open, each listed in `signoff/pending` with its figure:
 
-- clock trees: clk_core insertion above its 3.4 ns cap and skew above 0.6 ns;
-  shift-mode hold misses at the capture inputs;
+- clock trees: clk_core insertion above its 3.4 ns cap and skew above 0.6 ns,
+  and shift-mode hold on the capture inputs;
 - routing, GDS, parasitic extraction and every sign-off check that needs them;
 - scan outputs that end on unreset registers, which the four-state check
   reports;
-- the cell count below the planned 35,000 (see below).
+- coverage, which joins CI at the RTL freeze;
+- the cell count below the planned 35,000 (below).
 
 The plan sized the block at about 35,000 cells. The RTL implements every unit
 of the plan at full size, and at the largest accepted scoreboard depth (48)
-synthesis gives 28,727 cells; the plan's per-unit estimates for the config,
-lane queues, timing-set table, merger and expanders were above what their
-function needs. No logic was added to reach a size.
+synthesis gives 28,727 cells. The plan's per-unit estimates for the
+configuration, lane queues, timing-set table, merger and expanders were above
+what their function needs. No logic was added to reach a size.
 
 ## Use
 
@@ -108,5 +115,5 @@ to a cache folder if you like.
 | `doc/` | specification, interface, design review, ordering model |
 | `runs/` | run table, run records, layout pictures |
 
-Figures in this file come from commit HEAD~0 of the branch at the time of
-writing, as named in each run record.
+Each figure in this file names the run that made it, and each run record
+names its commit.
