@@ -37,6 +37,7 @@ routing, GDS and the full `signoff` run are the next work (see Open).
 | Outline | 1.5:1, wider than tall | die 2497.8 x 1672.8 um, core 2477.6 x 1651.0 um | P3 |
 | Cells | about 35,000 planned | 28,727 synthesized at SCOREBOARD_DEPTH 48 | P3 |
 | Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | signoff mutants, CI1 |
+| RTL coverage | 90% of lines and branches | 99.6% of lines, 96.5% of branches | signoff coverage on commit 71fa8a0 |
 | Gray-bus delay and spread | under 10 ns and 2.0 ns | 1.47 ns and 0.63 ns, placement estimate | gray report on C1 |
 | clk_core insertion and skew | 3.0 to 3.4 ns, 0.6 ns | 3.45 to 3.62 ns, 0.80 ns: missed | clock report on C1 |
 | Lane clock insertion and skew | under 3.0 ns, 0.5 ns | 1.40 to 2.10 ns, 0.10 ns | clock report on C1 |
@@ -56,8 +57,8 @@ design review table (doc/design_review.rst), the ordering-protocol models
 (doc/ordering_model.rst, `make model`), the RTL of every unit at full size,
 the reference model and the self-checking testbench (doc/verification.rst),
 constraints for both modes, and the flow through placement with the
-floorplan, power grid and scan chains of the plan. CI runs the bench and
-mutants, the flow through placement, `signoff run --early` and the floorplan
+floorplan, power grid and scan chains of the plan. CI runs the bench,
+coverage and mutants, the flow through placement, `signoff run --early` and the floorplan
 check.
 
 Open, each listed in `signoff/pending` with its figure:
@@ -67,7 +68,6 @@ Open, each listed in `signoff/pending` with its figure:
 - routing, GDS, parasitic extraction and every sign-off check that needs them;
 - scan outputs that end on unreset registers, which the four-state check
   reports;
-- coverage, which joins CI at the RTL freeze;
 - the cell count below the planned 35,000 (below).
 
 The plan sized the block at about 35,000 cells. The RTL implements every unit
