@@ -3,9 +3,12 @@ include = "signoff/ullswater_pae.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+stage = "6_final"                  # -D stage=3_place judges an earlier database
+
 [files]
 synth = "build/flow/results/sky130hd/ullswater_pae/base/1_2_yosys.v"
-odb = "build/flow/results/sky130hd/ullswater_pae/base/6_final.odb"
+odb = "build/flow/results/sky130hd/ullswater_pae/base/$stage.odb"
 gds = "build/flow/results/sky130hd/ullswater_pae/base/6_final.gds"
 
 [[mode]]
@@ -36,3 +39,35 @@ workload = "test=workload"
 [[timing.macro_pin]]
 name = ["*.u_macro/addr0*", "*.u_macro/wmask0*", "*.u_macro/din0*", "*.u_macro/csb0", "*.u_macro/web0", "*.u_macro/addr1*", "*.u_macro/csb1"]
 reason = "the SRAM views set a 0.04 ns input transition limit that no kit cell meets; the SDC's limit holds these pins instead"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches hold a scan bit for half a cycle where a chain passes between the clk_core tree and a lane's clock mux branch"
+
+[[allow]]
+what = "unread_input"
+names = ["desc_data[40]", "desc_data[41]", "desc_data[42]", "desc_data[43]", "desc_data[58]"]
+reason = "no beat format names these bits, and the interface document says that unnamed bits are ignored"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_lane[*].u_capture.write_gray", "g_lane[*].u_capture.read_gray", "g_lane[*].u_capture.read_binary[4]"]
+reason = "each lane's 5-bit Gray write and read pointers cross through two-flop pae_sync stages; synthesis merges the top Gray bit of a read pointer with its binary twin"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_cap*_n"]
+reason = "a lane's capture reset reaches its core half only through a two-flop clk_core synchronizer, so that it asserts and releases in step with the scheduler"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "g_lane[*].u_deskew.capture_enable"]
+modes = ["func"]
+reason = "the core reset and each lane's restart hold are asserted at once and released through a pae_reset_sync in the domain that they release"
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_lane[*].u_capture.buffer"]
+to = ["g_lane[*].u_deskew.ready"]
+reason = "buffer words are read only after the synchronized write pointer shows them"
