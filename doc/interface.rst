@@ -164,7 +164,7 @@ With ``A`` the lane's accepted count and ``C`` its completed count, a value
 names only descriptors among the last 2048 of a lane, so this is exact.
 A dependency may name the descriptor's own lane. It makes an entry like any
 other, so a descriptor that depends on the one right before it in its lane
-starts up to 3 cycles after that one's last vector instead of right behind
+starts up to 4 cycles after that one's last vector instead of right behind
 it.
 
 Descriptor word
@@ -382,7 +382,10 @@ vectors of the configuration before it. A HOLD shows idle vectors for its length
 with no strobes. A lane with no descriptor shows idle vectors. Descriptors of
 a lane follow each other with no gap: the first vector of the next one comes
 in the cycle after the last vector of the one before, unless the next one
-waits for a dependency, a drain or a capture restart.
+waits for a dependency, a drain or a capture restart. The lane queue reads at
+most one descriptor a cycle and lets a waiting write go first, so after three
+or more one-cycle descriptors in a row (CONFIG, VOID, HOLD of length 0) the
+next one may start a cycle late.
 
 Handshake waits
 ~~~~~~~~~~~~~~~
