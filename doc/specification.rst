@@ -463,4 +463,9 @@ Scoreboard size
 ``SCOREBOARD_DEPTH`` bounds the number of outstanding cross-lane
 dependencies, not throughput. It is accepted from 16 to 48, planned at 32,
 and set at the first full synthesis to bring the block nearest 35,000
-cells. The run records give the count and the depth chosen.
+cells. That synthesis gave 24,716 cells at a depth of 32, and each entry
+costs about 215 cells, so even 48 cannot reach 35,000. The depth is 48, and
+the block synthesizes to 28,727 cells (run P3 in the run records). The
+plan's per-unit estimates for the configuration, lane queues, timing-set
+table, merger and expanders were above what their function needs, and no
+logic is added to reach a size.
