@@ -383,9 +383,14 @@ with no strobes. A lane with no descriptor shows idle vectors. Descriptors of
 a lane follow each other with no gap: the first vector of the next one comes
 in the cycle after the last vector of the one before, unless the next one
 waits for a dependency, a drain or a capture restart. The lane queue reads at
-most one descriptor a cycle and lets a waiting write go first, so after three
-or more one-cycle descriptors in a row (CONFIG, VOID, HOLD of length 0) the
-next one may start a cycle late.
+most one descriptor a cycle and lets a waiting write go first, so behind short
+descriptors it can fall behind. Take the run of descriptors of one or two
+cycles that comes right before a descriptor, and count the one-cycle ones
+among them (CONFIG, VOID, HOLD of length 0). If there are k of them, the
+descriptor may start up to k - 1 cycles late. For example, behind two HOLDs of
+length 0 it may start a cycle late, and behind CONFIG, a two-cycle WAIT and
+CONFIG also a cycle late. The workload rule under Throughput keeps these runs
+out of sustained traffic.
 
 Handshake waits
 ~~~~~~~~~~~~~~~
