@@ -207,71 +207,103 @@ case in the named bench run.
      - A WAIT is issued to an idle lane with a SHIFT queued behind it. In the
        cycle of its issue the lane still shows ``idle``, so the SHIFT is
        issued too and the WAIT ends after one vector (decision 4).
-     - ``deps``: each descriptor issued to an idle lane with the next one
-       queued shows all of its bus cycles.
+     - ``deps``: on every lane, a WAIT alone on the idle lane with a SHIFT
+       accepted 1 to 4 cycles after it, and WAIT and SHIFT pairs released by
+       a dependency with the second one queued long before. The first must
+       show all of its bus cycles, and the second must follow it with no gap.
    * - 2
      - both
      - Lane 0 depends on lane 1's descriptor, which is in its last vector
        when lane 0's beat is at B. The entry is written in the cycle of the
        target's ``complete``, the free misses it, and lane 0 waits for ever
        (decision 1).
-     - ``deps``: a dependency whose beat is accepted in each of the eight
-       cycles around its target's last vector. The waiter must start and the
-       credits must all return.
+     - ``deps``: on every lane, a beat that depends on another lane's SHIFT
+       of 8 cycles, accepted in each cycle from 10 before to 3 after that
+       SHIFT's last vector. The waiter must start after the last vector and
+       within 9 cycles of it, and every credit must return.
    * - 3
      - both
      - With the rule "lane 1 waits for lane 0" set, a lane 1 beat also depends
        on an older lane 0 descriptor. Its queue write goes with the first
        entry, and the lane issues before the second entry exists, so it starts
        while lane 0's last descriptor is running (decision 2).
-     - ``deps``: a beat with both a dependency and a rule on one lane, into an
-       idle lane. Its first vector must follow the last vector of that lane's
-       last accepted descriptor.
+     - ``ordering``: under the rule (N, N+1), a beat into idle lane N that
+       depends on an older lane N+1 SHIFT, accepted in each cycle from 10
+       before to 3 after that SHIFT's last vector, with a HOLD queued behind
+       the SHIFT. Its first vector must follow the last vector of that HOLD,
+       lane N+1's last accepted descriptor.
    * - 4
      - pipeline
      - A VOID (one cycle) is followed by a queued SHIFT, which starts after
        two idle cycles instead of one (decision 5).
-     - ``workload``: a VOID, a CONFIG and a WAIT with a limit of 1, each
-       followed by a queued descriptor, with exactly one idle cycle.
+     - ``config``: a CONFIG, a VOID, a HOLD 0 and the VOID of a forward
+       dependency, each alone and then two, three and five in a row, between
+       SHIFTs that are all queued, on every lane, first with the queue idle
+       and then while the sender keeps writing the lane's queue. The next
+       descriptor must follow with no gap after one or two of them, and may
+       start one cycle late after three or more, never later. ``handshake``:
+       a WAIT with a limit of 1 runs exactly 2 cycles, and the queued
+       descriptor behind it follows with no gap.
    * - 5
      - pipeline
      - A SHIFT of two cycles is followed by a descriptor that depends on it
        in the same lane. The entry holds it until the free, a gap of three
        cycles (decision 3).
-     - ``deps``: dependencies on the previous descriptor of the same lane,
-       with no gap.
+     - ``deps``: on every lane, queued dependencies on the lane's previous
+       descriptor (a SHIFT of 2 cycles, a chain, a HOLD 0, a WAIT ended by a
+       ready, and a WAIT as the waiter). Each must start 1 to 4 cycles after
+       its target's last vector. Every run holds every such dependency to
+       this figure.
    * - 6
      - pipeline
      - A WAIT is ended by a ready, with a SHIFT queued. The next poll's ready
        is in the scheduler's register in the cycle of the issue and is taken
        again, so a ``wait_done`` reaches the SHIFT. A queued WAIT would be
        ended by it (decision 4).
-     - ``waits``: a device that answers ready for several polls in a row,
-       followed by a WAIT whose device never answers. That WAIT must run to
-       its limit.
+     - ``handshake``: on every lane, a WAIT whose device answers ready from
+       poll 0, 1 or 2 on, followed directly or behind a SHIFT by a queued
+       WAIT whose device never answers. That WAIT must run exactly to its
+       limit and complete with ``cpl_fail``.
    * - 7
      - pipeline
      - A ready is taken in the last cycle of a WAIT's limit with nothing
        queued. The ``wait_done`` reaches an idle lane (decision 6).
-     - ``waits``: a ready instant in each of the last 6 cycles of the limit,
-       with and without a queued descriptor. Exactly one ``cpl_credit``
-       pulse, and the queued descriptor is not shortened.
+     - ``handshake``: on every lane, a ready instant in each of the last 6
+       cycles of the limit, with nothing queued, a returned-clock WAIT queued
+       and a SHIFT queued. Either outcome is accepted (the limit, or 5 cycles
+       after the ready instant, with either ``cpl_fail``), with exactly one
+       ``cpl_credit`` pulse, and the queued descriptor must run in full.
    * - 8
      - pipeline
      - WAIT A (limit 6) ends on its first poll, WAIT B (limit 1) follows and
        WAIT C after it. A later poll of A comes back ready while C runs, with
        the same parity, and ends C after two vectors. The run found it after
        6.9 million states and 320 s (decision 7).
-     - ``waits``: a WAIT that is satisfied while later polls are in flight,
-       then a WAIT shorter than the deskew latency (limits 1 to 15), then a
-       WAIT whose device answers not ready. The last must end at its limit
-       with ``cpl_fail``.
+     - ``handshake``: on every lane, a WAIT ready at its first poll with
+       later polls in flight, then a WAIT with a limit of 1, 2, 3, 5, 8, 11 or
+       15, then a WAIT with a limit of 30, both never ready. Late readies of
+       the first come back during the third for limits up to 8, and during
+       the second for 11 and 15. Both must end exactly at their limits with
+       ``cpl_fail``.
    * - 9
      - messages
      - A select takes effect while a lane is still running (the drain
        condition removed).
-     - ``config``: a select sent behind a long descriptor on one lane. No
-       vector of that descriptor shows the new index.
+     - ``config``: a select of set 200 sent behind a HOLD of 301 cycles on
+       lane 0 under set 17, then a lane 1 descriptor. Every vector of the
+       HOLD must carry set 17, ``desc_ready`` must stay low until it
+       completes, and the lane 1 descriptor must carry set 200.
+
+All nine cases pass on the RTL of commit 71fa8a0, in the signoff bench run
+of 20 December 2026 on the working tree after commit 5ceca75 (output
+``build/signoff/tb5-bench``). A dependency on the lane's previous descriptor
+starts exactly 4 cycles after its last vector, within the interface
+document's bound (Lane beat), and after three one-cycle descriptors the next
+one starts at most a cycle late. Small cases outside the committed runs show
+that the lane can fall further behind after one-cycle descriptors when its
+queue was written shortly before, a cycle after only two of them and two
+after three, which the interface document does not allow (Ullswater-PAE
+verification, Runs).
 
 Each model was also seen to fail on faults seeded into scratch copies of its
 final form: cases 1, 2, 4 and 8, and an issue decision without the ``idle``

@@ -30,7 +30,14 @@ order. The rules held exactly are these:
 
 * Descriptors of a lane follow each other with no gap when the next one is
   queued and free to start, one-cycle descriptors (CONFIG, VOID, HOLD 0)
-  included.
+  included. The one exception is a descriptor that follows three or more
+  one-cycle descriptors in its lane's order, which the model marks and which
+  may start one cycle late, never later. The rule is read per descriptor, so
+  in a run of five one-cycle descriptors the fourth, the fifth and the one
+  after the run may each be a cycle late.
+* A descriptor that depends on the one right before it in its lane starts 1
+  to 4 cycles after that one's last vector. Other dependencies start after
+  the target's last vector, within the bench's own bound below.
 * A descriptor that meets an idle, running lane with an empty queue, with no
   drain pending and without being held in the skid register by a low
   ``desc_ready``, is at the port 5 cycles after its head instant
@@ -39,7 +46,11 @@ order. The rules held exactly are these:
   has already completed.
 * A WAIT ends 5 cycles after the ready instant (strobe at the port + 14), and
   the next descriptor starts 6 cycles after it. A WAIT that no ready ends
-  lasts exactly ``wait_limit`` cycles (1 taken as 2, 0 as 65,536).
+  lasts exactly ``wait_limit`` cycles (1 taken as 2, 0 as 65,536). Where the
+  ready instant falls in the last 6 cycles of the limit, the bench keeps both
+  ends (the limit, or 5 cycles after the ready instant) and accepts either
+  ``cpl_fail``, but the WAIT must complete once and the descriptor behind it
+  must run in full.
 * Poll, flush and idle cycles show the vectors of the interface document. A
   poll cut by a ready shows no strobe in its last cycle. A WAIT ended by its
   limit on a strobe phase shows the strobe unless the next descriptor starts
@@ -68,23 +79,35 @@ ns after the previous edge, edges at least 20 ns apart and 10 ns high.
 The generator marks the descriptors that a case means to meet an idle lane.
 If the bench did not hold one of them to the exact head-to-vector figure, the
 run fails, so that a change to the case cannot quietly turn the check off. A
-run prints how many descriptors each lane held to 5 and to 6 cycles. Over the
-eleven runs these were 168 at 5 cycles (36, 41, 46 and 45 on lanes 0 to 3)
-and 82 at 6 cycles (20, 20, 21 and 21).
+run prints how many descriptors each lane held to 5 and to 6 cycles. In the
+bench run below these were 296 at 5 cycles (68, 73, 78 and 77 on lanes 0 to
+3) and 154 at 6 cycles (38, 38, 39 and 39).
 
-Every check was seen to fail on a bad input, with the fault put into a copy
-of the bench or of a case under ``build/``. For the head-to-vector check
-these were a case in which one record's ``dep_valid`` flag was cleared, one
-in which a record was given an outstanding rule target, and bench copies
-with either figure moved by one cycle. Each failed with ``head to vector``
-and the record and its acceptance cycle.
+Every check was seen to fail on a bad input, with the fault put into a copy of
+the bench or of a case under ``build/``. For the head-to-vector check these
+were a case in which one record's ``dep_valid`` flag was cleared, one in which
+a record was given an outstanding rule target, and bench copies with either
+figure moved by one cycle. Each failed with ``head to vector`` and the record
+and its acceptance cycle. A bench copy that holds a dependency on the lane's
+previous descriptor to 3 cycles fails ``deps``, ``mix_a`` and ``mix_b`` at
+cycles 111, 5,858 and 19,226, where the RTL starts it 4 cycles after the last
+vector. A copy of the earlier ``config`` case, in which the model's mark was
+cleared on the 8 descriptors that follow three one-cycle descriptors, fails at
+cycle 1,957 with ``vector mismatch``, and the same case with the marks passes.
+The small cases described under Runs, in which the RTL starts a descriptor
+later than the interface document allows, fail with ``vector mismatch`` too.
+The generator was seen to refuse a case in which the either-outcome WAITs of
+``handshake`` were not marked, and one with a device that answers from the
+16th poll after a restart, which the bench cannot count.
 
 Runs
 ----
 
-Cycles and runtimes are from the signoff bench run of 20 December 2026,
-commit 6ba7333. Each run uses Verilator 5.046 on one thread. Cycles are
-taken from the simulated time at the end of the run.
+Cycles and runtimes are from the signoff bench run of 20 December 2026
+(``--only lock,design,bench``, output ``build/signoff/tb5-bench``) on the
+working tree after commit 5ceca75, with the bench and cases described here and
+the RTL of commit 71fa8a0. Each run uses Verilator 5.046 on one thread. Cycles
+are taken from the simulated time at the end of the run.
 
 .. list-table::
    :header-rows: 1
@@ -104,22 +127,27 @@ taken from the simulated time at the end of the run.
        fill, head to vector and ready to resume, and gives the activity for
        power.
      - 6,250
-     - 0.33 s
+     - 0.26 s
    * - ``handshake``
      - WAITs of every kind (ready level with both codes, clock stretch on
        I2C and PARALLEL, returned clock on JTAG and PARALLEL), ready after 0
        to 13 polls, back-to-back WAITs whose late polls are ready, a ready
        pin that the engine drives, limits of 1, 37, 300, 611 and 0, a limit
        expiring beside three running lanes, and last cycles on the strobe
-       phase ended by a ready or by the limit.
-     - 2,900
-     - 0.10 s
+       phase ended by a ready or by the limit. Then, on every lane, WAITs
+       ready from poll 0, 1 or 2 on with a never-ready WAIT queued behind
+       (directly or behind a SHIFT), WAITs ready at their first poll followed
+       by a never-ready WAIT with a limit of 1 to 15 and another with 30, and
+       ready instants in each of the last 6 cycles of the limit with nothing,
+       a WAIT or a SHIFT queued behind.
+     - 4,670
+     - 0.15 s
    * - ``lanes``
      - Ratios 2, 3, 7 and 13 with offsets from 1 to 9 cycles, then the
        offsets reversed and strobes on the falling phase. 88 WAITs, each
        ready at its k-th poll, among SHIFT strobes whose samples look ready.
      - 2,330
-     - 0.06 s
+     - 0.09 s
    * - ``core_reset``
      - ``rst_core_n`` alone in mid-traffic twice, with the lane clocks
        running and lane 0's 512 credits spent behind a WAIT, and with the
@@ -138,53 +166,75 @@ taken from the simulated time at the end of the run.
        after the restart, a WAIT that spans a restart, and one whose limit
        ends inside it.
      - 4,500
-     - 0.15 s
+     - 0.14 s
    * - ``deps``
      - Dependency chains, own-lane and forward dependencies, dependencies on
        completed descriptors and on a VOID, 60 waiters on one target, 40
        random dependencies, sequence numbers past 4096 and both edges of the
        2048 window. Every lane's dependencies with the scoreboard filled by
        0, 12, 24 and 36 waiters of another lane, in two passes 16 sequence
-       numbers apart. Sent VOIDs that wait for a dependency and for a rule.
-       Last, on every idle lane, a plain beat (5 cycles) and beats with
+       numbers apart. A WAIT alone on an idle lane with a SHIFT 1 to 4 cycles
+       behind it, and pairs released by a dependency with the second one
+       queued. On every lane, beats accepted in each cycle from 10 before to
+       3 after their target's last vector. Queued dependencies on the lane's
+       previous descriptor. Sent VOIDs that wait for a dependency and for a
+       rule. Last, on every idle lane, a plain beat (5 cycles) and beats with
        ``dep_valid`` set on a completed, an own-lane and a forward target
        (6 cycles).
-     - 21,800
-     - 0.73 s
+     - 25,300
+     - 0.87 s
    * - ``ordering``
      - Ordering rules under traffic (one, three and all pairs, own-lane bits
        ignored), rule changes and their drains, rules with dependencies that
-       need several entries, rules filling the scoreboard. Last, on every
-       idle lane, a beat under a rule whose named lane has nothing
-       outstanding (5 cycles), one with ``dep_valid`` set as well (6 cycles),
-       and one behind the named lane's outstanding HOLD.
-     - 2,000
-     - 0.08 s
+       need several entries, rules filling the scoreboard. On every lane,
+       under the rule (N, N+1), a beat that depends on an older lane N+1
+       SHIFT with a HOLD queued behind it, accepted in each cycle from 10
+       before to 3 after that SHIFT's last vector. Last, on every idle lane, a
+       beat under a rule whose named lane has nothing outstanding (5 cycles),
+       one with ``dep_valid`` set as well (6 cycles), and one behind the
+       named lane's outstanding HOLD.
+     - 5,080
+     - 0.18 s
    * - ``config``
      - Defaults after reset, ratios 0, 1, 81 and 127 clamped, every
        protocol, timing-set writes in both half orders under traffic, selects
        and drains, rewriting the set in force, reserved beats, ignored bits
        set, 24 random protocol and ratio changes, SPI frames across HOLD and
-       WAIT, JTAG TMS.
-     - 1,750
-     - 0.06 s
+       WAIT, JTAG TMS. Last, on every lane, CONFIG, VOID, HOLD 0 and the VOID
+       of a forward dependency between queued SHIFTs, alone and two, three
+       and five in a row, first with the queue idle and then while the sender
+       keeps writing the lane's queue.
+     - 3,500
+     - 0.11 s
    * - ``extremes``
      - Lanes at ratio 80 beside lanes at ratio 2 whose edges are crowded to
        exactly 20 ns, WAITs on every lane, strobe phase 79 and strobe on the
        falling phase.
      - 1,750
-     - 0.05 s
+     - 0.06 s
    * - ``mix_a``, ``mix_b``
      - 900 random beats each: every descriptor kind, random dependencies
        (some forward), rule changes, timing-set writes and selects, reserved
        beats, protocol and ratio changes up to 80, sender pauses and random
        lane offsets.
      - 23,900 and 33,800
-     - 0.65 s and 0.78 s
+     - 0.69 s and 0.99 s
 
-The eleven runs take 2.98 s of simulation together, against the 40 s that
-signoff allows for all of them, and each stays far below the time limit of a
-mutant run. The bench check, with its Verilator build, took 45 s.
+Every run passes on the RTL of commit 71fa8a0. The eleven runs take 3.60 s
+of simulation together, against the 40 s that signoff allows for all of them.
+The bench check, with its Verilator build, took 36 s, and the whole command
+38 s.
+
+Small cases of one lane under ``build/tb5/`` show that the RTL can start a
+descriptor later than the interface document (Vectors) allows after a run of
+one-cycle descriptors. When beats for the lane were written to its queue
+shortly before, a SHIFT behind two HOLD 0 starts a cycle late, and behind a
+run of k one-cycle descriptors up to k - 1 cycles late, where the document
+allows no delay after two and one cycle for each descriptor after the third.
+Runs that mix one-cycle and two-cycle descriptors start late in the same way.
+The committed cases do not reach this timing, so the runs above pass, and the
+bench fails each small case with ``vector mismatch``. Once the document or the
+RTL is changed, a directed section for this goes into ``config``.
 
 Review cases
 ------------
@@ -259,21 +309,26 @@ Random starts
 
 Signoff's gate-level runs start from three random states and from all ones,
 and the bench sets all of its own state before use. On the RTL the same is
-emulated with a Verilator build under ``build/`` made with ``--x-assign
-unique --x-initial unique`` and run with ``+verilator+rand+reset+2
+emulated with a Verilator build under ``build/`` made with ``--x-assign unique
+--x-initial unique`` and run with ``+verilator+rand+reset+2
 +verilator+seed+N``, or ``+verilator+rand+reset+1`` for all ones. With the
-bench and cases described here every run passes for seeds 1 to 12 and from
-all ones. Signoff's mutant check also repeats every run without a mutant
-from an all-ones start, and all passed. On the RTL before the fix of case D3
-the same build failed ``lanes`` for seeds 3, 6, 9 and 10, so the emulation
-reaches that fault. It must be run again whenever ``pae_capture`` or
-``pae_deskew`` changes.
+bench and cases described here, on the RTL of commit 71fa8a0, every run passes
+for seeds 1 to 12 and from all ones. Signoff's mutant check also repeats every
+run without a mutant from an all-ones start, and all passed in the run under
+Mutants. On the RTL before the fix of case D3 the same build failed ``lanes``
+for seeds 3, 6, 9 and 10, so the emulation reaches that fault. It must be run
+again whenever ``pae_capture`` or ``pae_deskew`` changes.
 
 Mutants
 -------
 
-From the signoff mutant run of 20 December 2026, commit 6ba7333, with four
-threads in 269 s:
+These results are from the signoff run of 20 December 2026 on the working tree
+after commit 5ceca75, the same tree as the bench run under Runs (``--only
+coverage,mutants -j 4``, output ``build/signoff/tb5-mutants``). The coverage
+check took 54 s and reached 99.6% of the RTL's lines (684 of 687) and 96.5% of
+its branches (277 of 287). The mutant check took 290 s with four threads, and
+every run passed again from an all-ones start without a mutant. The draw is
+the same as in the run on commit 6ba7333, because the RTL has not changed.
 
 .. list-table::
    :header-rows: 1
@@ -292,12 +347,12 @@ threads in 269 s:
      - 70%
      -
 
-Signoff also set aside 6 mutants without proof and drew others in their
-place, because each changed only a RAM's idle pins, unused reads or word
-order, or scan mode. A lane whose straight path into an empty head buffer is
-disabled reaches the port 2 cycles late, which the exact head-to-vector figure catches (mutants
-91 and 93, lanes 0 and 3, caught by ``lanes``). The three survivors change
-nothing that a legal input can show at the ports.
+Signoff also set aside 6 mutants without proof and drew others in their place,
+because each changed only a RAM's idle pins, unused reads or word order, or
+scan mode. A lane whose straight path into an empty head buffer is disabled
+reaches the port 2 cycles late, which the exact head-to-vector figure catches
+(mutants 91 and 93, lanes 0 and 3, first caught by ``extremes``). The three
+survivors change nothing that a legal input can show at the ports.
 
 .. list-table::
    :header-rows: 1
@@ -336,7 +391,8 @@ tight enough to catch a lost or stuck descriptor.
 
    * - Event
      - Bound
-   * - Start of a dependent descriptor after its target's last vector
+   * - Start of a dependent descriptor after its target's last vector,
+       unless the target is the lane's previous descriptor
      - within 9 cycles
    * - Start of a descriptor that meets a busy lane
      - within 12 cycles of its acceptance, plus the cycles in which
@@ -370,8 +426,9 @@ What the bench does not check
   port.
 * Samples later than the capture contract allows, and senders that overdraw
   their credits. The interface document leaves both undefined.
-* A WAIT whose ready instant falls in the last 6 cycles of its limit, where
-  either outcome is allowed. The generator refuses such cases.
+* Which outcome a WAIT takes when its ready instant falls in the last 6
+  cycles of its limit, where either is allowed. The generator refuses such
+  WAITs except where a case marks them (the last section of ``handshake``).
 * Polls of a WAIT with a ready-from-poll-k device across a capture reset,
   because the outcome depends on which samples the reset drops. WAITs that
   span a restart use a device that answers only after it.

@@ -49,6 +49,21 @@ class Case:
         self.model.records[record]["head_check"] = 1
         return record
 
+    def allow_either(self, record):
+        """Marks a WAIT whose ready instant is meant to fall in the last 6 cycles of its limit."""
+        if self.model.records[record]["fail"] != pm.FAIL_EITHER:
+            raise ValueError("%s: record %d is not in the either-outcome window" % (self.name, record))
+        self.model.records[record]["either_ok"] = 1
+        return record
+
+    def length(self, record):
+        return self.model.records[record]["length"]
+
+    def strobe_phase(self, lane):
+        """Strobe phase of lane's next descriptor under the set in force."""
+        ratio = self.model.lanes[lane].ratio
+        return pm.strobe_phase(pm.lane_bits_of(self.model.in_force[1], lane), ratio)
+
     def seq(self, lane):
         """Sequence number that lane's next beat will get."""
         return len(self.model.lanes[lane].records) % pm.SEQ_MOD
@@ -66,6 +81,8 @@ class Case:
         return bits
 
     def wait(self, lane, kind, pin, level=1, device=(pm.DEVICE_FROM_POLL, 0), dep=None):
+        if device[0] == pm.DEVICE_AFTER_RESTART and device[1] >= 16:
+            raise ValueError("the testbench counts polls after a restart up to 16")
         return self.send(pm.lane_beat(lane, pm.wait_word(kind, pin, level), dep), device)
 
     def config(self, lane, protocol, ratio, limit=0, dep=None):
@@ -164,7 +181,7 @@ class Case:
 def record_words(rec, vec_base):
     words = [0] * RECW
     words[0] = rec["kind"] | rec["lane"] << 4 | rec["phase"] << 8 | rec["dep_valid"] << 16
-    words[0] |= rec["head_check"] << 17 | rec["rule_slots"] << 20
+    words[0] |= rec["head_check"] << 17 | rec["may_slip"] << 18 | rec["rule_slots"] << 20
     words[1] = rec["lane_index"]
     words[2] = vec_base + rec["vector_base"]
     words[3] = rec["length"]
@@ -405,6 +422,55 @@ def case_handshake():
     case.hold(3, 20)
     case.wait(3, pm.WAIT_LEVEL, 6, 1, (pm.DEVICE_NEVER, 0))
     case.shift(3, 0x0FF0, 1, 0)
+    case.quiet(4)
+
+    # A wait whose device answers ready from poll k on, so that its later polls come back ready too,
+    # with a wait whose device never answers queued behind it, directly or behind a SHIFT. The
+    # second one must run to its limit.
+    setups = [(pm.SPI, 2, 2), (pm.I2C, 3, 4), (pm.JTAG, 2, 4), (pm.PARALLEL, 3, 6)]
+    for lane, (protocol, ratio, pin) in enumerate(setups):
+        case.config(lane, protocol, ratio, 40)
+    case.quiet(4)
+    for lane in range(4):
+        case.hold(lane, 40)
+    for between in (False, True):
+        for k in (0, 1, 2):
+            for lane, (protocol, ratio, pin) in enumerate(setups):
+                case.wait(lane, pm.WAIT_LEVEL, pin, 1, (pm.DEVICE_FROM_POLL, k))
+                if between:
+                    case.shift(lane, 0x1A1A, 0, 1)
+                case.wait(lane, pm.WAIT_LEVEL, pin, 1, (pm.DEVICE_NEVER, 0))
+    case.quiet(4)
+
+    # The same with a wait shorter than the release latency (limits 1 to 15) in between. Late
+    # readies of the first wait come back while the third runs, whose parity is the first one's.
+    for short in (1, 2, 3, 5, 8, 11, 15):
+        for lane, (protocol, ratio, pin) in enumerate(setups):
+            case.config(lane, protocol, ratio, 30)
+            case.wait(lane, pm.WAIT_LEVEL, pin, 1, (pm.DEVICE_FROM_POLL, 0))
+            case.config(lane, protocol, ratio, short)
+            case.wait(lane, pm.WAIT_LEVEL, pin, 1, (pm.DEVICE_NEVER, 0))
+            case.config(lane, protocol, ratio, 30)
+            case.wait(lane, pm.WAIT_LEVEL, pin, 1, (pm.DEVICE_NEVER, 0))
+        case.quiet(2)
+
+    # Ready instants in each of the last 6 cycles of the limit, where either outcome is allowed:
+    # with nothing queued, with a returned-clock wait queued (whose first poll differs from the
+    # first wait's polls) and with a SHIFT queued. The wait completes once, and the queued
+    # descriptor runs in full.
+    for follow in (None, "wait", "shift"):
+        for late in range(1, 7):
+            for lane, (protocol, ratio, pin) in enumerate(setups):
+                limit = ratio + case.strobe_phase(lane) + 14 + late
+                case.config(lane, protocol, ratio, limit)
+                case.allow_either(case.wait(lane, pm.WAIT_LEVEL, pin, 1, (pm.DEVICE_FROM_POLL, 1)))
+                if follow == "wait":
+                    case.wait(lane, pm.WAIT_RETURNED, pin, 0, (pm.DEVICE_NEVER, 0))
+                elif follow == "shift":
+                    case.shift(lane, 0x2B2B, 1, 1)
+            if follow is None:
+                case.quiet(2)
+        case.quiet(4)
     case.quiet(10)
     return case
 
@@ -694,6 +760,60 @@ def case_deps():
                     case.shift(lane, rng.getrandbits(16) & 0x7FFF, 0, 0, dep=(chain, running))
                 case.quiet(2)
 
+    # A descriptor that leaves an idle lane while the next one is already at the head shows all its
+    # bus cycles. First the WAIT alone on an idle lane with a SHIFT 1 to 4 cycles behind, then pairs
+    # released by a dependency with the second one queued long before.
+    for lane in range(4):
+        for gap in range(4):
+            case.quiet(8)
+            case.wait(lane, pm.WAIT_LEVEL, 5, 1, (pm.DEVICE_FROM_POLL, 1))
+            if gap:
+                case.idle(gap)
+            case.shift(lane, 0x0C00 | gap << 4 | lane, 1, 0)
+    for lane in range(4):
+        other = (lane + 1) % 4
+        for first, second in (("wait", "shift"), ("wait", "wait"), ("shift", "shift"), ("shift", "wait")):
+            case.quiet(4)
+            target = case.seq(other)
+            case.hold(other, 30)
+            for kind, dep in ((first, (other, target)), (second, None)):
+                if kind == "wait":
+                    case.wait(lane, pm.WAIT_LEVEL, 5, 1, (pm.DEVICE_FROM_POLL, 1 if dep else 0), dep=dep)
+                else:
+                    case.shift(lane, 0x0D00 | lane, 2, 0, dep=dep)
+    case.quiet(4)
+
+    # Dependencies accepted in every cycle from 10 before to 3 after the last vector of their
+    # target, a SHIFT that meets an idle lane and so has its first vector at acceptance + 8
+    for lane in range(4):
+        other = (lane + 1) % 4
+        for offset in range(-10, 4):
+            case.quiet(4)
+            target = case.seq(other)
+            length = case.length(case.expect_head(case.shift(other, 0x0E00 | lane, 3, 0)))
+            case.idle(offset + 6 + length)
+            case.shift(lane, 0x0E10 | (offset & 15), 1, 0, dep=(other, target))
+    case.quiet(4)
+
+    # Dependencies on the descriptor right before in the same lane, all queued behind a HOLD, start
+    # 1 to 4 cycles after its last vector: behind a 2-cycle SHIFT, in a chain, behind a HOLD 0 and
+    # a WAIT ended by a ready, and a WAIT as the waiter with a SHIFT queued behind it
+    for lane in range(4):
+        case.hold(lane, 80)
+    for lane in range(4):
+        case.shift(lane, 0x0F01, 0, 0)
+        case.shift(lane, 0x0F02, 1, 0, dep=(lane, case.seq(lane) - 1))
+        case.shift(lane, 0x0F03, 3, 0)
+        case.shift(lane, 0x0F04, 0, 0, dep=(lane, case.seq(lane) - 1))
+        case.shift(lane, 0x0F05, 0, 0, dep=(lane, case.seq(lane) - 1))
+        case.hold(lane, 0)
+        case.shift(lane, 0x0F06, 1, 0, dep=(lane, case.seq(lane) - 1))
+        case.wait(lane, pm.WAIT_LEVEL, 5, 1, (pm.DEVICE_FROM_POLL, 1))
+        case.shift(lane, 0x0F07, 1, 0, dep=(lane, case.seq(lane) - 1))
+        case.wait(lane, pm.WAIT_LEVEL, 5, 1, (pm.DEVICE_FROM_POLL, 0), dep=(lane, case.seq(lane) - 1))
+        case.shift(lane, 0x0F08, 2, 0)
+    case.quiet(4)
+
     # A VOID that the sender writes waits like any descriptor, for its own dependency and for a rule
     case.rules(1 << (4 * 2 + 0))
     target = case.seq(0)
@@ -775,6 +895,22 @@ def case_ordering():
             case.shift(lane, rng.getrandbits(16) & 0x7FFF, 0, 0)
     case.rules(0)
     case.quiet(10)
+
+    # Rule (N, N+1) and a dependency on an older lane N+1 descriptor, accepted in every cycle from 10
+    # before to 3 after that descriptor's last vector. The beat must also wait for the HOLD queued
+    # behind its target, the last one that lane N+1 accepted.
+    for lane in range(4):
+        other = (lane + 1) % 4
+        case.rules(1 << (4 * lane + other))
+        for offset in range(-10, 4):
+            case.quiet(4)
+            older = case.seq(other)
+            length = case.length(case.expect_head(case.shift(other, 0x4A00 | lane, 3, 1)))
+            case.hold(other, 20)
+            case.idle(offset + 5 + length)
+            case.shift(lane, 0x4B00 | (offset & 15), 1, 1, dep=(other, older))
+    case.rules(0)
+    case.quiet(4)
 
     # Head to vector on every idle lane under a rule: 5 cycles while the named lane has nothing
     # outstanding, 6 with dep_valid set as well, and no fewer than 6 while the named lane's
@@ -887,6 +1023,53 @@ def case_config():
     case.hold(0, 3)
     case.shift(2, 0x00FF, 7, 1)
     case.shift(2, 0x00FF, 7, 0)
+    case.quiet(4)
+
+    # One-cycle descriptors (CONFIG, VOID, HOLD 0 and the VOID of a forward dependency), alone, two,
+    # three and five in a row, between SHIFTs that are all queued behind a HOLD. No gap after one or
+    # two, and at most one cycle after three or more. In the second pass the sender goes on writing
+    # the lane's queue while they run.
+    setups = [(pm.SPI, 3), (pm.I2C, 2), (pm.JTAG, 4), (pm.PARALLEL, 2)]
+
+    def one_cycle_run(lane, protocol, ratio):
+        case.shift(lane, 0x0101, 1, 1)
+        case.config(lane, protocol, ratio + 1, 900)
+        case.shift(lane, 0x0202, 1, 1)
+        case.void(lane)
+        case.shift(lane, 0x0303, 1, 1)
+        case.hold(lane, 0)
+        case.shift(lane, 0x0404, 1, 1)
+        case.shift(lane, 0x0505, 1, 1, dep=(lane, case.seq(lane)))
+        case.shift(lane, 0x0606, 1, 1)
+        case.config(lane, protocol, ratio, 900)
+        case.void(lane)
+        case.hold(lane, 0)
+        case.shift(lane, 0x0707, 1, 1)
+        case.hold(lane, 0)
+        case.config(lane, protocol, ratio, 900)
+        case.shift(lane, 0x0808, 1, 1)
+        case.void(lane)
+        case.hold(lane, 0)
+        case.config(lane, protocol, ratio, 900)
+        case.hold(lane, 0)
+        case.void(lane)
+        case.shift(lane, 0x0909, 1, 1)
+
+    for lane, (protocol, ratio) in enumerate(setups):
+        case.config(lane, protocol, ratio, 900)
+    case.quiet(4)
+    # The HOLD outlasts the writing of the whole pass (84 beats), so that the runs start from a full queue
+    for lane in range(4):
+        case.hold(lane, 240)
+    for lane, (protocol, ratio) in enumerate(setups):
+        one_cycle_run(lane, protocol, ratio)
+    case.quiet(4)
+    for lane, (protocol, ratio) in enumerate(setups):
+        case.hold(lane, 30)
+        one_cycle_run(lane, protocol, ratio)
+        for _ in range(40):
+            case.hold(lane, 5)
+        case.quiet(4)
     case.quiet(10)
     return case
 
@@ -1005,7 +1188,8 @@ def main(names):
     os.makedirs(CASES, exist_ok=True)
     for name in names or CASE_BUILDERS:
         case = CASE_BUILDERS[name]()
-        either = [r for r in case.model.records if r["fail"] == pm.FAIL_EITHER]
+        either = [r for r in case.model.records
+                  if r["fail"] == pm.FAIL_EITHER and not r.get("either_ok")]
         if either:
             raise ValueError("%s: %d waits end in the either-outcome window" % (name, len(either)))
         records, words = case.write()

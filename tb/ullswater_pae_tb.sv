@@ -16,11 +16,13 @@ module ullswater_pae_tb;
   localparam int VALID_EDGE = 5;
   localparam int READY_TO_LAST = 19;
   localparam int DEP_SLACK = 9;
+  localparam int DEP_OWN = 4;
   localparam int PAUSE_MAX = 9;
   localparam int RESUME_MAX = 4;
   localparam int CPL_EARLY = 2;
   localparam int CPL_LATE = 4;
   localparam int CLASS_MARGIN = 4;
+  localparam int AFTER_CAP = 16;
 
   // Candidate modes
   localparam int M_GAP = 0;
@@ -92,8 +94,8 @@ module ullswater_pae_tb;
     .scan_out(scan_out)
   );
 
-  // Lane checker state. The interface leaves some timing free (head to vector, a cycle after a
-  // one-cycle descriptor, dependency release, capture restart), so each lane keeps every timing
+  // Lane checker state. The interface leaves some timing free (head to vector, a cycle after a run
+  // of one-cycle descriptors, dependency release, capture restart), so each lane keeps every timing
   // (candidate) that the rules allow and the port has not yet contradicted; a cycle that leaves no
   // candidate is an error.
   typedef struct packed {
@@ -353,6 +355,10 @@ module ullswater_pae_tb;
     return (rw(r, 0) >> 17) & 1;
   endfunction
 
+  function automatic int rmay_slip(int r);
+    return (rw(r, 0) >> 18) & 1;
+  endfunction
+
   function automatic int rrule_slot(int r, int i);
     return (rw(r, 0) >> (20 + i)) & 1;
   endfunction
@@ -499,10 +505,13 @@ module ullswater_pae_tb;
     if (kind == K_WAIT) begin
       int limit_end;
       ratio = rratio(r);
+      // Polls after a restart are counted up to AFTER_CAP only, so that the two timings of a WAIT
+      // ready in the last cycles of its limit, which differ by a cut poll, merge again
       if (n.bus == 0) begin
         n.poll++;
-        n.after++;
         n.inwait++;
+        if (n.after < AFTER_CAP)
+          n.after++;
       end
       v = mem[rvbase(r) + ((n.poll - 1) & 1) * ratio + n.bus];
       if (n.bus == rsp(r))
@@ -656,6 +665,7 @@ module ullswater_pae_tb;
     int smax;
     int targets_done;
     int tg;
+    int slack;
     logic [31:0] idle;
     int binding;
     int at_once;
@@ -706,6 +716,13 @@ module ullswater_pae_tb;
       smax = c.since + 5;
       binding = 0;
     end
+    // After three or more one-cycle descriptors in a row the queue may fall one cycle behind
+    if (rmay_slip(r) != 0 && c.prev_end + 2 > smax) begin
+      smax = c.prev_end + 2;
+      binding = 0;
+    end
+
+    // A dependency on the lane's previous descriptor is held to the interface's 4 cycles
     targets_done = 1;
     for (int i = 0; i < 4; i++) begin
       tg = rtarget(r, i);
@@ -713,10 +730,11 @@ module ullswater_pae_tb;
         if (end_first[tg] == NEVER) begin
           targets_done = 0;
         end else begin
+          slack = (c.d > 0 && lane_list[lane][c.d - 1] == tg) ? DEP_OWN : DEP_SLACK;
           if (end_first[tg] + 1 > smin)
             smin = end_first[tg] + 1;
-          if (end_last[tg] + DEP_SLACK > smax) begin
-            smax = end_last[tg] + DEP_SLACK;
+          if (end_last[tg] + slack > smax) begin
+            smax = end_last[tg] + slack;
             binding = 0;
           end
         end
@@ -1311,8 +1329,9 @@ module ullswater_pae_tb;
             if (cpl_cycle[r] - end_last[r] > cpl_lat_max)
               cpl_lat_max = cpl_cycle[r] - end_last[r];
           end
+          // Either outcome is allowed for a ready instant in the last 6 cycles of the limit
           expect_fail = rfail(r);
-          if ((outcome[r] & (cpl_failed[r] != 0 ? 2 : 1)) == 0)
+          if (expect_fail != 2 && (outcome[r] & (cpl_failed[r] != 0 ? 2 : 1)) == 0)
             error($sformatf("lane %0d descriptor %0d: cpl_fail %0d disagrees with its vectors",
                             lane, check_index[lane], cpl_failed[r]));
           if (expect_fail != 2 && expect_fail != cpl_failed[r])
