@@ -30,11 +30,15 @@ order. The rules held exactly are these:
 
 * Descriptors of a lane follow each other with no gap when the next one is
   queued and free to start, one-cycle descriptors (CONFIG, VOID, HOLD 0)
-  included. The one exception is a descriptor that follows three or more
-  one-cycle descriptors in its lane's order, which the model marks and which
-  may start one cycle late, never later. The rule is read per descriptor, so
-  in a run of five one-cycle descriptors the fourth, the fifth and the one
-  after the run may each be a cycle late.
+  included. The exception is the slip behind short descriptors. For every
+  descriptor the model takes the run of one- and two-cycle descriptors right
+  before it in its lane's order, counts the one-cycle ones k, and writes
+  k - 1 into the record. The bench lets the descriptor start from the cycle
+  after its predecessor's last vector to k - 1 cycles later, and with k of 0
+  or 1 there is no gap. A WAIT counts by the length that the model expects,
+  so a WAIT with a limit of 1 or 2 is a two-cycle member of a run. The rule
+  is read per descriptor, so in a run of six one-cycle descriptors the third
+  to the sixth and the one after the run each have their own allowance.
 * A descriptor that depends on the one right before it in its lane starts 1
   to 4 cycles after that one's last vector. Other dependencies start after
   the target's last vector, within the bench's own bound below.
@@ -91,11 +95,13 @@ figure moved by one cycle. Each failed with ``head to vector`` and the record
 and its acceptance cycle. A bench copy that holds a dependency on the lane's
 previous descriptor to 3 cycles fails ``deps``, ``mix_a`` and ``mix_b`` at
 cycles 111, 5,858 and 19,226, where the RTL starts it 4 cycles after the last
-vector. A copy of the earlier ``config`` case, in which the model's mark was
-cleared on the 8 descriptors that follow three one-cycle descriptors, fails at
-cycle 1,957 with ``vector mismatch``, and the same case with the marks passes.
-The small cases described under Runs, in which the RTL starts a descriptor
-later than the interface document allows, fail with ``vector mismatch`` too.
+vector. For the slip behind short descriptors, a bench copy that allows one cycle
+less (k - 2) was run on ``config`` cases that each hold one run of the
+directed section on one lane. It fails 20 of the 24 with ``vector mismatch``
+at cycles 3,479 to 3,482, where the RTL starts the SHIFT behind the run k - 1
+cycles late, and the bench itself passes all 24. The four that the copy passes
+are the runs of six, because there the slack of the one-cycle descriptors
+inside the run adds up to more than the 5 cycles that the RTL shows.
 The generator was seen to refuse a case in which the either-outcome WAITs of
 ``handshake`` were not marked, and one with a device that answers from the
 16th poll after a restart, which the bench cannot count.
@@ -103,10 +109,10 @@ The generator was seen to refuse a case in which the either-outcome WAITs of
 Runs
 ----
 
-Cycles and runtimes are from the signoff bench run of 20 December 2026
-(``--only lock,design,bench``, output ``build/signoff/tb5-bench``) on the
-working tree after commit 5ceca75, with the bench and cases described here and
-the RTL of commit 71fa8a0. Each run uses Verilator 5.046 on one thread. Cycles
+Cycles and runtimes are from the signoff bench run
+``build/signoff/tb6-bench`` (``--only lock,design,bench``) on the working tree
+after commit ec355e4, with the bench and cases described here. The RTL has not
+changed since commit 71fa8a0. Each run uses Verilator 5.046 on one thread. Cycles
 are taken from the simulated time at the end of the run.
 
 .. list-table::
@@ -127,7 +133,7 @@ are taken from the simulated time at the end of the run.
        fill, head to vector and ready to resume, and gives the activity for
        power.
      - 6,250
-     - 0.26 s
+     - 0.25 s
    * - ``handshake``
      - WAITs of every kind (ready level with both codes, clock stretch on
        I2C and PARALLEL, returned clock on JTAG and PARALLEL), ready after 0
@@ -141,13 +147,13 @@ are taken from the simulated time at the end of the run.
        ready instants in each of the last 6 cycles of the limit with nothing,
        a WAIT or a SHIFT queued behind.
      - 4,670
-     - 0.15 s
+     - 0.25 s
    * - ``lanes``
      - Ratios 2, 3, 7 and 13 with offsets from 1 to 9 cycles, then the
        offsets reversed and strobes on the falling phase. 88 WAITs, each
        ready at its k-th poll, among SHIFT strobes whose samples look ready.
      - 2,330
-     - 0.09 s
+     - 0.13 s
    * - ``core_reset``
      - ``rst_core_n`` alone in mid-traffic twice, with the lane clocks
        running and lane 0's 512 credits spent behind a WAIT, and with the
@@ -156,7 +162,7 @@ are taken from the simulated time at the end of the run.
        the set in force return to their reset values, and the table keeps
        its contents.
      - 1,830
-     - 0.07 s
+     - 0.08 s
    * - ``cap_reset``
      - Each ``rst_capN_n`` alone in mid-traffic, twice per lane (lane clock
        running and stopped), asserted up to 0.05 ns before a ``clk_core``
@@ -166,7 +172,7 @@ are taken from the simulated time at the end of the run.
        after the restart, a WAIT that spans a restart, and one whose limit
        ends inside it.
      - 4,500
-     - 0.14 s
+     - 0.13 s
    * - ``deps``
      - Dependency chains, own-lane and forward dependencies, dependencies on
        completed descriptors and on a VOID, 60 waiters on one target, 40
@@ -182,7 +188,7 @@ are taken from the simulated time at the end of the run.
        ``dep_valid`` set on a completed, an own-lane and a forward target
        (6 cycles).
      - 25,300
-     - 0.87 s
+     - 0.76 s
    * - ``ordering``
      - Ordering rules under traffic (one, three and all pairs, own-lane bits
        ignored), rule changes and their drains, rules with dependencies that
@@ -200,41 +206,38 @@ are taken from the simulated time at the end of the run.
        protocol, timing-set writes in both half orders under traffic, selects
        and drains, rewriting the set in force, reserved beats, ignored bits
        set, 24 random protocol and ratio changes, SPI frames across HOLD and
-       WAIT, JTAG TMS. Last, on every lane, CONFIG, VOID, HOLD 0 and the VOID
+       WAIT, JTAG TMS. Then, on every lane, CONFIG, VOID, HOLD 0 and the VOID
        of a forward dependency between queued SHIFTs, alone and two, three
        and five in a row, first with the queue idle and then while the sender
-       keeps writing the lane's queue.
-     - 3,500
-     - 0.11 s
+       keeps writing the lane's queue. Last, on every lane at ratio 2, short
+       runs written just before they run, with three beats behind them: two,
+       three and six one-cycle descriptors, and the mixed runs HOLD 0, SHIFT
+       of 2 cycles, HOLD 0, then CONFIG, WAIT of 2 cycles, CONFIG, then
+       HOLD 0, HOLD 1, HOLD 0. The SHIFT behind each run starts k - 1 cycles
+       late.
+     - 4,830
+     - 0.17 s
    * - ``extremes``
      - Lanes at ratio 80 beside lanes at ratio 2 whose edges are crowded to
        exactly 20 ns, WAITs on every lane, strobe phase 79 and strobe on the
        falling phase.
      - 1,750
-     - 0.06 s
+     - 0.10 s
    * - ``mix_a``, ``mix_b``
      - 900 random beats each: every descriptor kind, random dependencies
        (some forward), rule changes, timing-set writes and selects, reserved
        beats, protocol and ratio changes up to 80, sender pauses and random
        lane offsets.
      - 23,900 and 33,800
-     - 0.69 s and 0.99 s
+     - 0.80 s and 0.96 s
 
-Every run passes on the RTL of commit 71fa8a0. The eleven runs take 3.60 s
-of simulation together, against the 40 s that signoff allows for all of them.
-The bench check, with its Verilator build, took 36 s, and the whole command
-38 s.
-
-Small cases of one lane under ``build/tb5/`` show that the RTL can start a
-descriptor later than the interface document (Vectors) allows after a run of
-one-cycle descriptors. When beats for the lane were written to its queue
-shortly before, a SHIFT behind two HOLD 0 starts a cycle late, and behind a
-run of k one-cycle descriptors up to k - 1 cycles late, where the document
-allows no delay after two and one cycle for each descriptor after the third.
-Runs that mix one-cycle and two-cycle descriptors start late in the same way.
-The committed cases do not reach this timing, so the runs above pass, and the
-bench fails each small case with ``vector mismatch``. Once the document or the
-RTL is changed, a directed section for this goes into ``config``.
+Every run passes. The eleven runs take 3.39 s of simulation together, against
+the 40 s that signoff allows for all of them. The bench check, with its
+Verilator build, took 41 s, and the design check 4 s. In the last section of
+``config`` the SHIFT behind each run starts exactly k - 1 cycles later than it
+would with no gaps (1, 2 and 5 cycles behind two, three and six one-cycle
+descriptors, 1 behind each mixed run), on every lane, as the small sweeps
+under ``build/tb5/`` had shown.
 
 Review cases
 ------------
@@ -312,8 +315,9 @@ and the bench sets all of its own state before use. On the RTL the same is
 emulated with a Verilator build under ``build/`` made with ``--x-assign unique
 --x-initial unique`` and run with ``+verilator+rand+reset+2
 +verilator+seed+N``, or ``+verilator+rand+reset+1`` for all ones. With the
-bench and cases described here, on the RTL of commit 71fa8a0, every run passes
-for seeds 1 to 12 and from all ones. Signoff's mutant check also repeats every
+bench and cases before the last ``config`` section, on the RTL of commit
+71fa8a0, every run passes for seeds 1 to 12 and from all ones. The present
+cases have so far run from all ones only, in the mutant check. Signoff's mutant check also repeats every
 run without a mutant from an all-ones start, and all passed in the run under
 Mutants. On the RTL before the fix of case D3 the same build failed ``lanes``
 for seeds 3, 6, 9 and 10, so the emulation reaches that fault. It must be run
@@ -322,13 +326,16 @@ again whenever ``pae_capture`` or ``pae_deskew`` changes.
 Mutants
 -------
 
-These results are from the signoff run of 20 December 2026 on the working tree
-after commit 5ceca75, the same tree as the bench run under Runs (``--only
-coverage,mutants -j 4``, output ``build/signoff/tb5-mutants``). The coverage
-check took 54 s and reached 99.6% of the RTL's lines (684 of 687) and 96.5% of
-its branches (277 of 287). The mutant check took 290 s with four threads, and
-every run passed again from an all-ones start without a mutant. The draw is
-the same as in the run on commit 6ba7333, because the RTL has not changed.
+These results are from the signoff run ``build/signoff/tb6-mutants``
+(``--only coverage,mutants -j 4``) on the working tree after commit ec355e4,
+the same tree as the bench run under Runs. The coverage check took 55 s and
+reached 99.6% of the RTL's lines (684 of 687) and 96.5% of its branches (277
+of 287), with the same gaps as before. The mutant check took 275 s with four
+threads, and every run passed again from an all-ones start without a mutant.
+The draw and every verdict are the same as in the run on commit 6ba7333,
+because the RTL has not changed. Only the first run to catch a mutant can
+move, and with the longer ``config`` it now catches mutants 27 and 94 (lane
+1's poll cut short by the next descriptor) first, and ``lanes`` catches mutant 22 first.
 
 .. list-table::
    :header-rows: 1

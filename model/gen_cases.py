@@ -181,7 +181,9 @@ class Case:
 def record_words(rec, vec_base):
     words = [0] * RECW
     words[0] = rec["kind"] | rec["lane"] << 4 | rec["phase"] << 8 | rec["dep_valid"] << 16
-    words[0] |= rec["head_check"] << 17 | rec["may_slip"] << 18 | rec["rule_slots"] << 20
+    if rec["slip"] > 255:
+        raise ValueError("record %d: slip of %d cycles does not fit its field" % (rec["index"], rec["slip"]))
+    words[0] |= rec["head_check"] << 17 | rec["rule_slots"] << 20 | rec["slip"] << 24
     words[1] = rec["lane_index"]
     words[2] = vec_base + rec["vector_base"]
     words[3] = rec["length"]
@@ -1026,9 +1028,8 @@ def case_config():
     case.quiet(4)
 
     # One-cycle descriptors (CONFIG, VOID, HOLD 0 and the VOID of a forward dependency), alone, two,
-    # three and five in a row, between SHIFTs that are all queued behind a HOLD. No gap after one or
-    # two, and at most one cycle after three or more. In the second pass the sender goes on writing
-    # the lane's queue while they run.
+    # three and five in a row, between SHIFTs that are all queued behind a HOLD. In the second pass
+    # the sender goes on writing the lane's queue while they run.
     setups = [(pm.SPI, 3), (pm.I2C, 2), (pm.JTAG, 4), (pm.PARALLEL, 2)]
 
     def one_cycle_run(lane, protocol, ratio):
@@ -1070,6 +1071,36 @@ def case_config():
         for _ in range(40):
             case.hold(lane, 5)
         case.quiet(4)
+
+    # Short runs written just before they run, so that the queue falls behind by the most that the
+    # rule allows: k - 1 cycles behind k one-cycle descriptors. Every beat of a run is taken before
+    # its first SHIFT starts, and three HOLD 5 beats behind it keep the writes going.
+    runs = ["hh", "hhh", "cvhhvc", "hSh", "lWc", "hHh"]
+    for lane, (protocol, _) in enumerate(setups):
+        for run in runs:
+            case.config(lane, protocol, 2, 900)
+            case.quiet(4)
+            case.hold(lane, 5)
+            case.shift(lane, 0x0606, 0, 1)
+            for kind in run:
+                if kind == "h":
+                    case.hold(lane, 0)
+                elif kind == "H":
+                    case.hold(lane, 1)
+                elif kind == "v":
+                    case.void(lane)
+                elif kind == "c":
+                    case.config(lane, protocol, 2, 900)
+                elif kind == "l":
+                    case.config(lane, protocol, 2, 1)
+                elif kind == "S":
+                    case.shift(lane, 0x0A0A, 0, 1)
+                else:
+                    case.wait(lane, pm.WAIT_LEVEL, 6, 1, (pm.DEVICE_NEVER, 0))
+            case.shift(lane, 0x0707, 1, 1)
+            for _ in range(3):
+                case.hold(lane, 5)
+            case.quiet(4)
     case.quiet(10)
     return case
 

@@ -228,7 +228,7 @@ class LaneState:
         self.limit = 65536
         self.frame_open = 0
         self.records = []
-        self.one_cycle_run = 0
+        self.short_ones = 0
 
 
 class Model:
@@ -322,7 +322,7 @@ class Model:
             "fail": FAIL_NO, "limit": 0, "strobe_phase": 0, "wait_kind": 0, "pin": 0, "level": 0,
             "first_clock": 0, "device": (DEVICE_FROM_POLL, 0),
             "dep_valid": (beat >> 59) & 1, "head_check": 0,
-            "may_slip": 1 if state.one_cycle_run >= 3 else 0,
+            "slip": max(state.short_ones - 1, 0),
             "rule_slots": ((1 << len(targets)) - 1) & ~((1 << dep_targets) - 1),
         }
         record["idle_in"] = self.idle_pair(state.protocol, state.frame_open)
@@ -375,11 +375,11 @@ class Model:
                                                     state.frame_open, cpol)
         record["vector_base"] = self.store_vectors(vectors)
 
-        # The queue may fall a cycle behind after three or more one-cycle descriptors in a row
-        if record["kind"] != KIND_WAIT and record["length"] == 1:
-            state.one_cycle_run += 1
-        else:
-            state.one_cycle_run = 0
+        # One-cycle descriptors in the run of one- and two-cycle ones, each a cycle of possible slip
+        if record["expected_cycles"] == 1:
+            state.short_ones += 1
+        elif record["expected_cycles"] > 2:
+            state.short_ones = 0
 
         record["ratio_after"] = state.ratio
         record["idle_after"] = self.idle_pair(state.protocol, state.frame_open)

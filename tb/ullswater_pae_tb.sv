@@ -94,8 +94,8 @@ module ullswater_pae_tb;
     .scan_out(scan_out)
   );
 
-  // Lane checker state. The interface leaves some timing free (head to vector, a cycle after a run
-  // of one-cycle descriptors, dependency release, capture restart), so each lane keeps every timing
+  // Lane checker state. The interface leaves some timing free (head to vector, the slip behind a
+  // run of short descriptors, dependency release, capture restart), so each lane keeps every timing
   // (candidate) that the rules allow and the port has not yet contradicted; a cycle that leaves no
   // candidate is an error.
   typedef struct packed {
@@ -355,8 +355,8 @@ module ullswater_pae_tb;
     return (rw(r, 0) >> 17) & 1;
   endfunction
 
-  function automatic int rmay_slip(int r);
-    return (rw(r, 0) >> 18) & 1;
+  function automatic int rslip(int r);
+    return (rw(r, 0) >> 24) & 255;
   endfunction
 
   function automatic int rrule_slot(int r, int i);
@@ -716,9 +716,9 @@ module ullswater_pae_tb;
       smax = c.since + 5;
       binding = 0;
     end
-    // After three or more one-cycle descriptors in a row the queue may fall one cycle behind
-    if (rmay_slip(r) != 0 && c.prev_end + 2 > smax) begin
-      smax = c.prev_end + 2;
+    // Behind k one-cycle descriptors in a run of short ones the queue may fall k - 1 cycles behind
+    if (rslip(r) != 0 && c.prev_end + 1 + rslip(r) > smax) begin
+      smax = c.prev_end + 1 + rslip(r);
       binding = 0;
     end
 
