@@ -65,4 +65,5 @@ the same core), then the early sign-off checks (exceptions, constrained, sdc,
 taps) in 136 s and the floorplan check (56 items) in 7 s. Every step passed,
 18 minutes in all.
 
-Records: P1 to P3 in ``first_placement.rst``, C1 in ``first_clock_tree.rst``.
+Records: P1 to P3 in ``first_placement.rst``, C1 in ``first_clock_tree.rst``,
+and the project's own checks on C1 in ``own_checks.rst``.
