@@ -56,6 +56,7 @@ Closed: the specification (doc/specification.rst and doc/interface.rst), the
 design review table (doc/design_review.rst), the ordering-protocol models
 (doc/ordering_model.rst, `make model`), the RTL of every unit at full size,
 the reference model and the self-checking testbench (doc/verification.rst),
+the integration notes (doc/integration.rst),
 constraints for both modes, and the flow through placement with the
 floorplan, power grid and scan chains of the plan. CI runs the bench,
 coverage and mutants, the flow through placement, `signoff run --early` and the floorplan
@@ -112,7 +113,7 @@ to a cache folder if you like.
 | `flow/` | ORFS settings and Tcl hooks (floorplan, grid, scan, clock) |
 | `scripts/` | the project's own checks and the layout picture |
 | `signoff/` | sign-off configuration, locked limits, pending items |
-| `doc/` | specification, interface, design review, ordering model |
+| `doc/` | specification, interface, design review, ordering model, verification, integration notes |
 | `runs/` | run table, run records, layout pictures |
 
 Each figure in this file names the run that made it, and each run record
