@@ -426,7 +426,11 @@ utilization:
 
 with a 1.5:1 core, wider than tall. At the plan's estimate (350,000 um2 of
 synthesized cells, 25,000 um2 for scan and 42,000 um2 of taps) that is
-about 2,520 x 1,680 um. The flow computes it from the synthesized netlist.
+about 2,520 x 1,680 um. The flow computes it from the synthesized netlist:
+in run P3, 322,821 um2 of scan-mapped cells, 40,210 um2 of taps and
+1,519,579 um2 of macros give a core of 2477.6 x 1651.0 um and a die of
+2497.8 x 1672.8 um. The band is 542.6 um tall, and the capture strip takes
+the rest of the height, 242.7 um against the plan's 170.
 
 The macros sit in two rows facing a central logic band about 540 um tall,
 and a capture strip about 170 um tall runs along the south edge.
