@@ -57,13 +57,69 @@ stage reached.
      - not run
      - not run
      - clk_core insertion 3.45 to 3.62 ns, skew 0.80 ns
+   * - P4
+     - P3, chains end on reset flops
+     - detailed placement
+     - +1.199
+     - 0.00
+     - +0.147
+     - not run
+     - not run
+     - 8 chains, 8 lockup latches
+   * - C2
+     - P4 placement
+     - clock tree, clock on the lane muxes
+     - not recorded
+     - not recorded
+     - lanes 7.6 ns late in shift
+     - not run
+     - not run
+     - rejected
+   * - C3
+     - P4 placement
+     - clock tree, mux input enabled
+     - not recorded
+     - not recorded
+     - shift hold met
+     - not run
+     - not run
+     - rejected, clk_core 4.1 ns late
+   * - C5, C6
+     - P4 placement
+     - clock tree, one tree or clusters of 50
+     - not recorded
+     - not recorded
+     - not recorded
+     - not run
+     - not run
+     - rejected, skew 1.5 and 0.93 ns
+   * - C10
+     - P4 placement
+     - clock tree, own root and test branch
+     - +0.99 (after R1 repair)
+     - 0.00
+     - +0.05; shift +0.005
+     - not run
+     - not run
+     - ports 3.17 to 3.36 ns, skew 0.55 ns
+   * - R1
+     - C10
+     - global route
+     - +0.987
+     - 0.00
+     - +0.050
+     - 0
+     - 32,606 after the first pass
+     - see record
 
 CI1 is the continuous-integration script run on a clean clone of commit
 46c0b0b with an empty home folder: lock, design, bench and mutants in 213 s
 beside the flow through placement in 884 s (synthesis again 28,727 cells,
 the same core), then the early sign-off checks (exceptions, constrained, sdc,
 taps) in 136 s and the floorplan check (56 items) in 7 s. Every step passed,
-18 minutes in all.
+18 minutes in all. CI2 repeated it on commit f620dce, with coverage added to
+the function step: function 294 s, placement 1117 s beside it, early and
+floorplan checks after, every step passed (14 of 14).
 
 Records: P1 to P3 in ``first_placement.rst``, C1 in ``first_clock_tree.rst``,
 and the project's own checks on C1 in ``own_checks.rst``.
