@@ -109,7 +109,7 @@ stage reached.
      - 0.00
      - +0.050
      - 0
-     - 32,606 after the first pass
+     - 19,020 after two passes, stopped
      - see record
 
 CI1 is the continuous-integration script run on a clean clone of commit
@@ -121,5 +121,5 @@ taps) in 136 s and the floorplan check (56 items) in 7 s. Every step passed,
 the function step: function 294 s, placement 1117 s beside it, early and
 floorplan checks after, every step passed (14 of 14).
 
-Records: P1 to P3 in ``first_placement.rst``, C1 in ``first_clock_tree.rst``,
-and the project's own checks on C1 in ``own_checks.rst``.
+The records beside this table are "First placement (P1 to P3)", "First
+clock tree (C1)" and "The project's own checks on C1 and their bad inputs".
