@@ -33,6 +33,7 @@ set_output_delay {*}$core_outside -min 0.0 [all_outputs]
 
 # Synchronizers
 # Synchronizer registers stay out of the scan chains and nothing observes them while scan_en is high, so paths into them are not timed in shift.
+# The floorplan check proves it on every placed database: each scan flop takes scan_en on SCE through buffers alone, so in shift it loads only its chain predecessor.
 set_false_path -to [get_pins *_sync.first*/D]
 
 # Derates

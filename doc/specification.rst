@@ -416,6 +416,17 @@ the window is set from the tree measured at the first clock-tree run, and
 the skew over all clk_core registers is held to 0.6 ns. Each lane tree
 reaches about 300 flops in the capture strip and stays near 1 ns.
 
+The tree builder would otherwise follow clk_core through each lane clock mux
+and balance the lane tree as a branch of the core tree, which the functional
+constraints hide from its timer. So the flow releases each mux's clk_core
+input while the trees are built, builds each lane tree from its own rclkN
+pin, and puts a clkbuf_16 at the clk_core pin as the root. After the tree it
+measures the port registers (run C10 put them at 3.17 to 3.36 ns, so no
+root delay was needed), moves a port register that falls outside the window
+to a leaf that drives it in time, and feeds the mux inputs from the root
+through a test-mode branch of their own, with delay cells that keep the lane
+registers just ahead of the mean core register in shift.
+
 Floorplan
 ---------
 

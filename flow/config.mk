@@ -69,11 +69,14 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_post.tcl
 
 # Clock tree and repair
 export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL = $(FLOW_SCRIPTS)/tie_padding.tcl
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.0
 
 # Routing
 export MAX_ROUTING_LAYER = met4
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/tie_padding.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_post.tcl
+# Antennas are repaired once after global routing, with a margin, in route_post.tcl.
+export MAX_REPAIR_ANTENNAS_ITER_GRT =

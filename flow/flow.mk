@@ -1,4 +1,4 @@
-# Synthesis, floorplan and placement through OpenROAD-flow-scripts
+# Stages through OpenROAD-flow-scripts
 
 FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_WORK := $(FLOW_ROOT)/build/flow
@@ -7,7 +7,7 @@ FLOW_SRAMS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_
 FLOW_VIEWS := $(foreach sram,$(FLOW_SRAMS),$(FLOW_WORK)/views/$(sram).lib $(FLOW_WORK)/views/$(sram).lef)
 FLOW_MAKE := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk WORK_HOME=$(FLOW_WORK)
 
-.PHONY: synth floorplan place place-report sram-views
+.PHONY: synth floorplan place place-report cts route final gds sram-views
 
 # SRAM views
 # The Liberty's 0.04 ns input transition limit stops repair at the slow corner, so the run-time copy drops it and the SDC bounds those pins.
@@ -31,6 +31,18 @@ floorplan: synth
 
 place: floorplan
 	$(FLOW_MAKE) place
+
+cts: place
+	$(FLOW_MAKE) cts
+
+route: cts
+	$(FLOW_MAKE) route
+
+# Final report, netlist and GDS, where signoff/ullswater_pae.toml reads them
+final: route
+	$(FLOW_MAKE) finish
+
+gds: final
 
 # Placed timing at both corners
 place-report: place

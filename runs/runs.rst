@@ -122,4 +122,7 @@ the function step: function 294 s, placement 1117 s beside it, early and
 floorplan checks after, every step passed (14 of 14).
 
 The records beside this table are "First placement (P1 to P3)", "First
-clock tree (C1)" and "The project's own checks on C1 and their bad inputs".
+clock tree (C1)", "The project's own checks on C1 and their bad inputs" and
+"Clock trees, scan ends and first route (P4, C2 to C10, R1)". Figures of C10
+and R1 are from the project's checks on placement estimates after global
+routing.

@@ -1,5 +1,198 @@
+# Clock insertion, root delay and the test branch to the lane muxes
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Port register window at ss, 50 ps inside the specification's 3.0 to 3.4 ns for the change from placement
+# estimates to extracted wires
+set insertion_low 3.05
+set insertion_high 3.35
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Latency of a clock pin at the slow corner, midway between its early and late arrival, as the port budgets take it
+proc pin_latency {pin clock} {
+    set vertex [lindex [$pin vertices] 0]
+    set times {}
+    foreach side {min max} {
+        set paths [$vertex path_iterator rise $side]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            if {[regexp "^\\S+ slow \\S+ $clock \\^ \\(clock prop\\)" [$path tag]]} {
+                lappend times [sta::time_sta_ui [$path arrival]]
+            }
+        }
+        $paths finish
+    }
+    if {[llength $times] < 2} {
+        return ""
+    }
+    return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}]
+}
+
+proc latencies {pins clock} {
+    sta::worst_slack_cmd max
+    set values {}
+    foreach pin $pins {
+        if {![regexp {__s?e?df[a-z]+_[0-9]+$} [get_property [get_cells -of_objects $pin] ref_name]]} continue
+        set latency [pin_latency $pin $clock]
+        if {$latency ne ""} {
+            lappend values $latency
+        }
+    }
+    return $values
+}
+
+proc mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+proc add_cell {master name net x y} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    [$inst findITerm A] connect $net
+    [$inst findITerm X] connect $output
+    $inst setLocation [expr {round($x)}] [expr {round($y)}]
+    $inst setPlacementStatus PLACED
+    return $output
+}
+
+# Port registers
+set port_pins [get_pins -of_objects [concat \
+    [get_fanout -from [get_ports {desc_valid desc_data[*]}] -endpoints_only -only_cells] \
+    [get_fanin -to [get_ports {desc_ready cpl_credit[*] cpl_fail[*] vec_valid vec_state[*] vec_tset[*]}] -startpoints_only -only_cells]] \
+    -filter "is_clock"]
+set core_pins [all_registers -clock clk_core -clock_pins -edge_triggered]
+
+# Root delay
+# The tree is measured as built, and delay cells ahead of the root buffer lift the port registers into the window.
+set root [$block findInst clk_core_root]
+set port_net [[$root findITerm A] getNet]
+set root_box [$root getBBox]
+set root_x [$root_box xMin]
+set root_y [$root_box yMin]
+set port_values [latencies $port_pins clk_core]
+utl::info FLW 820 [format "Port registers before root delay: %.3f to %.3f ns" \
+    [tcl::mathfunc::min {*}$port_values] [tcl::mathfunc::max {*}$port_values]]
+set step 0
+foreach master {sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s15_1} {
+    while {[tcl::mathfunc::min {*}$port_values] < $insertion_low && $step < 8} {
+        set name clk_core_root_delay_$step
+        set trial [add_cell $master $name $port_net $root_x [expr {$root_y + ($step + 1) * 2.72 * $dbu}]]
+        [$root findITerm A] disconnect
+        [$root findITerm A] connect $trial
+        estimate_parasitics -placement
+        set trial_values [latencies $port_pins clk_core]
+        if {[tcl::mathfunc::max {*}$trial_values] > $insertion_high} {
+            [$root findITerm A] disconnect
+            odb::dbInst_destroy [$block findInst $name]
+            odb::dbNet_destroy $trial
+            [$root findITerm A] connect $port_net
+            estimate_parasitics -placement
+            break
+        }
+        set port_net $trial
+        set port_values $trial_values
+        incr step
+    }
+}
+set core_values [latencies $core_pins clk_core]
+set core_mean [mean $core_values]
+utl::info FLW 821 [format "Port registers %.3f to %.3f ns after %d root delay cells, all core registers %.3f to %.3f ns" \
+    [tcl::mathfunc::min {*}$port_values] [tcl::mathfunc::max {*}$port_values] $step \
+    [tcl::mathfunc::min {*}$core_values] [tcl::mathfunc::max {*}$core_values]]
+
+# Late port registers
+# A port register that arrives after the window moves to the nearest leaf buffer of the register tree that
+# drives early enough.
+set leaves {}
+foreach inst [$block getInsts] {
+    if {[string match clkbuf_leaf_* [$inst getName]]} {
+        lappend leaves $inst
+    }
+}
+sta::worst_slack_cmd max
+foreach pin $port_pins {
+    set latency [pin_latency $pin clk_core]
+    if {$latency eq "" || $latency <= $insertion_high + 0.03} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    set flop [$iterm getInst]
+    set flop_box [$flop getBBox]
+    set ranked {}
+    foreach leaf $leaves {
+        set box [$leaf getBBox]
+        lappend ranked [list [expr {abs([$box xMin] - [$flop_box xMin]) + abs([$box yMin] - [$flop_box yMin])}] $leaf]
+    }
+    foreach entry [lrange [lsort -integer -index 0 $ranked] 0 9] {
+        set leaf [lindex $entry 1]
+        set leaf_net [[$leaf findITerm X] getNet]
+        set leaf_latency [pin_latency [get_pins [$leaf getName]/X] clk_core]
+        if {$leaf_latency eq "" || $leaf_latency > $insertion_high - 0.15} continue
+        $iterm disconnect
+        $iterm connect $leaf_net
+        utl::info FLW 823 [format "%s moved from %.3f ns to the leaf %s at %.3f ns" \
+            [$flop getName] $latency [$leaf_net getName] $leaf_latency]
+        break
+    }
+}
+estimate_parasitics -placement
+
+# Test branch to the lane muxes
+# In test mode every lane register takes clk_core through its mux and the lane tree. The branch starts at the
+# root, crosses the capture strip in hops of up to 600 um, and ends in delay cells at the mux, as many as keep
+# the lane registers just ahead of the mean core register, so that shift paths both ways meet hold.
+unset_disable_timing -from A1 -to X [get_cells *u_clock_mux.u_cell]
+set root_net [[$root findITerm X] getNet]
+set test_net [add_cell sky130_fd_sc_hd__clkbuf_8 clk_core_test $root_net [expr {$root_x + 4.6 * $dbu}] $root_y]
+foreach inst [$block getInsts] {
+    if {![regexp {g_lane\\?\[([0-3])\\?\]\.u_capture\.u_clock_mux\.u_cell$} [$inst getName] -> lane]} continue
+    set box [$inst getBBox]
+    set mux_x [$box xMin]
+    set mux_y [$box yMin]
+    set distance [expr {abs($mux_x - $root_x) + abs($mux_y - $root_y)}]
+    set hops [expr {max(1, int(ceil($distance / (600.0 * $dbu))))}]
+    set net $test_net
+    for {set hop 1} {$hop <= $hops} {incr hop} {
+        set x [expr {$root_x + ($mux_x - $root_x) * $hop / double($hops)}]
+        set y [expr {$root_y + ($mux_y - $root_y) * $hop / double($hops)}]
+        set net [add_cell sky130_fd_sc_hd__clkbuf_16 clk_core_test_${lane}_$hop $net $x $y]
+    }
+    [$inst findITerm A1] connect $net
+    estimate_parasitics -placement
+    set lane_pins [all_registers -clock rclk$lane -clock_pins -edge_triggered]
+    set lane_values [latencies $lane_pins clk_core]
+    set step 0
+    foreach master {sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkbuf_2} {
+        while {$step < 12} {
+            set name clk_core_test_${lane}_delay_$step
+            set trial [add_cell $master $name $net $mux_x [expr {$mux_y + ($step + 1) * 2.72 * $dbu}]]
+            [$inst findITerm A1] disconnect
+            [$inst findITerm A1] connect $trial
+            estimate_parasitics -placement
+            set trial_values [latencies $lane_pins clk_core]
+            if {[mean $trial_values] > $core_mean - 0.05} {
+                [$inst findITerm A1] disconnect
+                odb::dbInst_destroy [$block findInst $name]
+                odb::dbNet_destroy $trial
+                [$inst findITerm A1] connect $net
+                break
+            }
+            set net $trial
+            set lane_values $trial_values
+            incr step
+        }
+    }
+    utl::info FLW 822 [format "Lane %d in test mode: %.3f to %.3f ns through %d hops and %d delay cells" \
+        $lane [tcl::mathfunc::min {*}$lane_values] [tcl::mathfunc::max {*}$lane_values] $hops $step]
+}
+
+estimate_parasitics -placement
+
 # Port budgets against the built tree
 # The SDC is read again now that at_mean_arrival can measure the tree, so the port delays follow the mean register clock.
+# It also disables the clk_core input of the lane muxes again, as in functional mode.
 set ::clock_tree_built 1
 source $::env(PAE_FLOW_SDC)
 
@@ -8,3 +201,4 @@ repair_timing_helper
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 check_placement -verbose
+global_connect

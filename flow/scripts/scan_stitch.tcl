@@ -151,36 +151,99 @@ proc port_buffered {name} {
     return [expr {[llength $loads] == 1 && [string match *__buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]}]
 }
 
-# Chain starts
-# A chain starts on a core register, so that its scan input meets no lane clock. A chain that holds only
-# lane registers takes the westmost core register of the nearest chain that can spare one.
-proc core_keys {keys domains} {
+# Chain ends
+# A chain starts on the core register nearest its scan input, so that the input meets no lane clock and its
+# wire stays short. It ends on the core register with a reset nearest its scan output, so that the output is
+# known from reset on. A chain without such a register borrows the nearest one of a chain that can spare it.
+proc pin_point {name} {
+    set box [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {inst point} {
+    set box [$inst getBBox]
+    return [expr {abs(([$box xMin] + [$box xMax]) / 2 - [lindex $point 0]) + abs(([$box yMin] + [$box yMax]) / 2 - [lindex $point 1])}]
+}
+
+proc has_reset {inst} {
+    return [regexp {__sdf[rs]tp_} [[$inst getMaster] getName]]
+}
+
+# Core register keys of a chain, nearest to the point first, leaving out the keys in skip
+proc core_keys {keys domains point {reset 0} {skip {}}} {
     set found {}
-    foreach key [lsort -real -index 0 $keys] {
-        if {[dict get $domains [lindex $key 1]] eq "clk_core rising"} {
-            lappend found $key
+    foreach key $keys {
+        set inst [lindex $key 1]
+        if {[dict get $domains $inst] ne "clk_core rising" || $key in $skip} continue
+        if {$reset && ![has_reset $inst]} continue
+        lappend found [list [distance $inst $point] $key]
+    }
+    return [lmap entry [lsort -integer -index 0 $found] {lindex $entry 1}]
+}
+
+proc donors {chain chain_count} {
+    set found {}
+    for {set offset 1} {$offset < $chain_count} {incr offset} {
+        foreach donor [list [expr {$chain - $offset}] [expr {$chain + $offset}]] {
+            if {$donor >= 0 && $donor < $chain_count} {
+                lappend found $donor
+            }
         }
     }
     return $found
 }
+
 set domains [array get domain]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-    if {[llength [core_keys [dict keys $band($chain)] $domains]]} continue
-    for {set offset 1} {$offset < $chain_count} {incr offset} {
-        set donor [expr {$chain + $offset < $chain_count ? $chain + $offset : $chain - $offset}]
-        set spare [core_keys [dict keys $band($donor)] $domains]
-        if {[llength $spare] > 1} {
-            set start [lindex $spare 0]
-            dict set band($chain) $start [dict get $band($donor) $start]
-            dict unset band($donor) $start
-            break
+    set in_point($chain) [pin_point "scan_in\[$chain\]"]
+    set out_point($chain) [pin_point "scan_out\[$chain\]"]
+}
+
+# Starts
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    if {![llength [core_keys [dict keys $band($chain)] $domains $in_point($chain)]]} {
+        foreach donor [donors $chain $chain_count] {
+            set spare [core_keys [dict keys $band($donor)] $domains $in_point($chain)]
+            if {[llength $spare] > 2} {
+                set key [lindex $spare 0]
+                dict set band($chain) $key [dict get $band($donor) $key]
+                dict unset band($donor) $key
+                break
+            }
         }
     }
+    set start($chain) [lindex [core_keys [dict keys $band($chain)] $domains $in_point($chain)] 0]
+    if {$start($chain) eq ""} {
+        utl::error FLW 811 "Scan chain $chain has no core register to start on"
+    }
 }
+
+# Ends
+set taken [lmap chain [array names start] {set start($chain)}]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set keys [lsort -real -index 0 [dict keys $band($chain)]]
-    set start [lindex [core_keys $keys $domains] 0]
-    set order($chain) [concat [list $start] [lsearch -all -inline -not -exact $keys $start]]
+    if {![llength [core_keys [dict keys $band($chain)] $domains $out_point($chain) 1 $taken]]} {
+        foreach donor [donors $chain $chain_count] {
+            set spare [core_keys [dict keys $band($donor)] $domains $out_point($chain) 1 $taken]
+            if {[llength $spare] > 1} {
+                set key [lindex $spare 0]
+                dict set band($chain) $key [dict get $band($donor) $key]
+                dict unset band($donor) $key
+                break
+            }
+        }
+    }
+    set finish($chain) [lindex [core_keys [dict keys $band($chain)] $domains $out_point($chain) 1 $taken] 0]
+    if {$finish($chain) eq ""} {
+        utl::error FLW 812 "Scan chain $chain has no core register with a reset to end on"
+    }
+    lappend taken $finish($chain)
+}
+
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set middle [lsort -real -index 0 [dict keys $band($chain)]]
+    set middle [lsearch -all -inline -not -exact $middle $start($chain)]
+    set middle [lsearch -all -inline -not -exact $middle $finish($chain)]
+    set order($chain) [concat [list $start($chain)] $middle [list $finish($chain)]]
 }
 
 # Listing names as the netlist writes them
@@ -196,18 +259,6 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set source [scan_input "scan_in\[$chain\]"]
     set previous NULL
     set position 0
-
-    foreach key $keys {
-        if {$domain([lindex $key 1]) eq "clk_core rising"} {
-            lappend core_keys $key
-        }
-    }
-    if {[llength $core_keys] >= 2} {
-        set first [lindex $core_keys 0]
-        set last [lindex $core_keys end]
-        set keys [concat [list $first] [lsearch -all -inline -not -exact $keys $first]]
-        set keys [concat [lsearch -all -inline -not -exact $keys $last] [list $last]]
-    }
 
     foreach key $order($chain) {
         foreach flop [dict get $band($chain) $key] {

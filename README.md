@@ -20,8 +20,10 @@ unit: scheduler purple, ingress cyan, expanders blue, lane queues brown,
 deskew red, capture green, merger orange; SRAM data pins red, control pins
 blue; soft blockages hatched.
 
-**Status: not signed off.** The design is placed at 12.0 ns. Clock trees,
-routing, GDS and the full `signoff` run are the next work (see Open).
+**Status: not signed off.** The design is placed at 12.0 ns, its clock trees
+meet their windows on placement estimates, and global routing has no
+overflow. Detailed routing does not yet converge, so there is no GDS and no
+full `signoff` run (see Open).
 
 ## Targets
 
@@ -38,17 +40,21 @@ routing, GDS and the full `signoff` run are the next work (see Open).
 | Cells | about 35,000 planned | 28,727 synthesized at SCOREBOARD_DEPTH 48 | P3 |
 | Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | signoff mutants, CI1 |
 | RTL coverage | 90% of lines and branches | 99.6% of lines, 96.5% of branches | signoff coverage on commit 71fa8a0 |
-| Gray-bus delay and spread | under 10 ns and 2.0 ns | 1.47 ns and 0.63 ns, placement estimate | gray report on C1 |
-| clk_core insertion and skew | 3.0 to 3.4 ns, 0.6 ns | 3.45 to 3.62 ns, 0.80 ns: missed | clock report on C1 |
-| Lane clock insertion and skew | under 3.0 ns, 0.5 ns | 1.40 to 2.10 ns, 0.10 ns | clock report on C1 |
-| Scan shift hold | 0 | -4.36 ns at ss: missed | clock report on C1 |
+| Gray-bus delay and spread | under 10 ns and 2.0 ns | all 16 buses within, placement estimate | gray report on C10 |
+| clk_core insertion and skew | 3.0 to 3.4 ns, 0.6 ns | 3.17 to 3.36 ns at the port registers, 0.55 ns, placement estimate | clock report on C10 |
+| Lane clock insertion and skew | under 3.0 ns, 0.5 ns | 1.40 to 1.52 ns, 0.04 ns, placement estimate | clock report on C10 |
+| Scan shift hold | 0 | +0.138 ns at ss, +0.005 ns at ff, placement estimate | clock report on C10 |
+| Global routing | no overflow | 0 overflow, setup +0.987 ns at ss, hold +0.050 ns at ff | R1 |
+| Detailed routing | no violations | stopped after two passes at 19,020 | R1 |
 | Static IR drop | 3% per rail | not run yet | |
 | Routed timing, DRC, LVS, antennas | sign-off | not run yet | |
 
 Runs are named in [runs/runs.rst](runs/runs.rst). P3 is the placement of
 the RTL at commit efdce62, CI1 the CI script on a clean clone of commit
-46c0b0b, and C1 an exploratory clock tree on P3 that is not a sign-off
-figure. The bench figures come from the same CI1 run.
+46c0b0b, C10 the clock tree on the P4 placement (chains ending on reset
+flops) and R1 its global route. C10 and R1 figures use parasitics estimated
+from placement, so none of them is a sign-off figure. The bench figures come
+from CI1 and were the same in CI2.
 
 ## Closed and open
 
@@ -64,11 +70,11 @@ check.
 
 Open, each listed in `signoff/pending` with its figure:
 
-- clock trees: clk_core insertion above its 3.4 ns cap and skew above 0.6 ns,
-  and shift-mode hold on the capture inputs;
-- routing, GDS, parasitic extraction and every sign-off check that needs them;
-- scan outputs that end on unreset registers, which the four-state check
-  reports;
+- detailed routing: the first attempt (R1) was stopped after two passes with
+  19,020 violations, most of them met1 shorts near the antenna diodes;
+- the GDS, parasitic extraction and every sign-off check that needs them;
+- clock insertion, skew and shift hold measured with extracted parasitics
+  (the shift hold margin at ff is 5 ps on estimates);
 - the cell count below the planned 35,000 (below).
 
 The plan sized the block at about 35,000 cells. The RTL implements every unit
