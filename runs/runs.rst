@@ -119,7 +119,8 @@ the same core), then the early sign-off checks (exceptions, constrained, sdc,
 taps) in 136 s and the floorplan check (56 items) in 7 s. Every step passed,
 18 minutes in all. CI2 repeated it on commit f620dce, with coverage added to
 the function step: function 294 s, placement 1117 s beside it, early and
-floorplan checks after, every step passed (14 of 14).
+floorplan checks after, every step passed (14 of 14). CI3 ran it on commit
+f3dd35d, with the new scan stitching and clock scripts: 14 of 14 passed.
 
 The records beside this table are "First placement (P1 to P3)", "First
 clock tree (C1)", "The project's own checks on C1 and their bad inputs" and
