@@ -9,6 +9,7 @@ FLOW_RESULTS := build/flow/results/sky130hd/ullswater_pae/base
 all: place
 
 include flow/flow.mk
+include flow/handoff.mk
 -include model/model.mk
 
 # Test inputs, generated from the reference model
@@ -32,9 +33,16 @@ function:
 early: place
 	signoff run $(CONFIG) --early $(FLOW_RESULTS)/3_place.odb
 
-# Every check, on the routed database and its GDS
-signoff:
-	signoff run $(CONFIG) --out $(SIGNOFF_OUT)/ullswater_pae
+# Every check, on the routed database and its GDS, then the project's own checks and the hand-off views.
+# From a clean checkout this runs the whole flow first. A failing step does not stop the later ones.
+signoff: gds
+	status=0; \
+	signoff run $(CONFIG) --out $(SIGNOFF_OUT)/ullswater_pae -j 6 || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
+	echo "make signoff: exit status $$status"; \
+	exit $$status
 
 ci:
 	bash .ci/run
@@ -58,8 +66,10 @@ check-floorplan-fault:
 	! $(FLOORPLAN_ENV) PAE_FLOORPLAN_EDIT=tests/cases/floorplan_scan_enable_cut.tcl openroad -exit -no_init scripts/check_floorplan.tcl > build/check_floorplan_fault.log 2>&1
 	grep -q '^FAIL  scan_enable: 1 scan flops' build/check_floorplan_fault.log
 
-# Layout picture of the placed database, committed in runs/
+# Layout picture, committed in runs/: the final database by default, PICTURE_ODB and PICTURE name others
+PICTURE_ODB ?= $(FLOW_RESULTS)/6_final.odb
+PICTURE ?= runs/routed.png
 .PHONY: picture
 picture:
-	PAE_ODB=$(FLOW_RESULTS)/3_place.odb PAE_BOXES=build/place_boxes.txt openroad -exit -no_init scripts/layout_boxes.tcl
-	$(PYTHON_EXE) scripts/layout_picture.py build/place_boxes.txt runs/placed.png 900
+	PAE_ODB=$(PICTURE_ODB) PAE_BOXES=build/picture_boxes.txt openroad -exit -no_init scripts/layout_boxes.tcl
+	$(PYTHON_EXE) scripts/layout_picture.py build/picture_boxes.txt $(PICTURE) 900

@@ -77,6 +77,13 @@ export SETUP_SLACK_MARGIN = 0.0
 # Routing
 export MAX_ROUTING_LAYER = met4
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_pre.tcl
+# Share of each layer, met1 to met4, that global routing leaves free, so that met1 and met2 keep room for pin
+# access. With 0.6 on met1 the scheduler's block overflowed (run R2 in runs/).
+export PAE_LAYER_ADJUSTMENT = 0.45 0.35 0.1 0.1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_post.tcl
 # Antennas are repaired once after global routing, with a margin, in route_post.tcl.
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+# The detailed router does not converge in the scheduler's block (run R2 in runs/), so it stops after three
+# passes and the database goes on to the GDS with its violations listed.
+export DETAILED_ROUTE_END_ITERATION = 2

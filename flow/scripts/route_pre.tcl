@@ -3,6 +3,6 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # Layer adjustments
 # Set here rather than at the floorplan, because the placer reads them too and would inflate the cells.
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3-met4 0.1
+foreach layer {met1 met2 met3 met4} adjustment $::env(PAE_LAYER_ADJUSTMENT) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
