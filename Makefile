@@ -38,7 +38,7 @@ early: place
 signoff: gds
 	status=0; \
 	signoff run $(CONFIG) --out $(SIGNOFF_OUT)/ullswater_pae -j 6 || status=1; \
-	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory -k checks || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	echo "make signoff: exit status $$status"; \

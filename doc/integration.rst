@@ -88,10 +88,48 @@ Timing budgets
 The constraints of both modes are ``constraints/ullswater_pae.func.sdc``
 and ``constraints/ullswater_pae.shift.sdc``.
 
+Hand-off views
+--------------
+
+``make handoff`` writes the views from the final database into
+``build/handoff``, with a manifest that names the database and its checksum.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - File
+     - Contents
+   * - ``ullswater_pae.gds``
+     - the layout, with the SRAMs' own GDS merged in
+   * - ``ullswater_pae.lef``
+     - abstract with pins and obstructions, supplies on met5
+   * - ``ullswater_pae_ss_100C_1v60.lib`` and the tt and ff views
+     - timing models, one corner each, written in sessions of their own
+   * - ``ullswater_pae.v``
+     - netlist without fill, tap and diode cells
+   * - ``ullswater_pae.spef``
+     - parasitics from OpenRCX with the platform's rules (one process
+       corner)
+   * - ``ullswater_pae.func.sdc``, ``ullswater_pae.shift.sdc``
+     - the block's constraints for both modes, as committed
+   * - ``ullswater_pae.func.resolved.sdc``
+     - the functional constraints with the port delays worked out against
+       the built tree
+   * - ``ullswater_pae_*.port_timing.txt``
+     - worst setup and hold slack of every port bus at each corner
+
+The committed SDCs set port delays against the tree's mean register clock
+through procedures of the sign-off tool, so an integrator without that tool
+reads the resolved copy. The timing models leave out OCV derates and the
+SRAM derate, and every SRAM arc in them comes from the kit's typical view.
+
 Hand-off status
 ---------------
 
-The block is placed but not yet routed. The GDS, abstract LEF, Liberty
-views, netlist, SPEF and port timing summary follow the routed database, and
-none of them is available from this release. The outline and pin order
-above are those of the placed database and are not expected to change.
+The views of this release come from the R4 database, which is not signed
+off. Its detailed routing stopped with violations in the scheduler's block,
+so the GDS has shorts that LVS reports and DRC markers. The outline, pins
+and pin order are those of the placed database and are not expected to
+change. The timing models and the port summary are taken on these routes,
+and will move when the block is routed clean.

@@ -111,6 +111,51 @@ stage reached.
      - 0
      - 19,020 after two passes, stopped
      - see record
+   * - R2
+     - R1
+     - detailed route, marker file after two passes
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 32,606, 19,020, 17,489 after three passes
+     - 76% of markers in the scheduler's block
+   * - P5
+     - P4 settings, density 0.35
+     - global route
+     - not recorded
+     - not recorded
+     - not recorded
+     - 10
+     - not run
+     - rejected, clk_core 3.47 ns at a port register
+   * - R3
+     - C10, met1 0.6 and met2 0.45
+     - global route, stopped
+     - n/a
+     - n/a
+     - n/a
+     - not cleared in 30 extra iterations
+     - not run
+     - rejected
+   * - P6
+     - P4 settings, routability-driven placement
+     - detailed route, two passes
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0
+     - 27,265, 14,161
+     - not taken, clk_core 3.52 ns at a port register
+   * - R4
+     - C10, global route as R1
+     - GDS, router stopped after three passes
+     - -0.393 (S1)
+     - -1.004 (S1)
+     - +0.013; shift +0.003 (S1)
+     - 0
+     - 17,489 (router); 4,017 (sign-off drc)
+     - 381,920 um2 of cells, 47% of the core
 
 CI1 is the continuous-integration script run on a clean clone of commit
 46c0b0b with an empty home folder: lock, design, bench and mutants in 213 s
@@ -122,8 +167,13 @@ the function step: function 294 s, placement 1117 s beside it, early and
 floorplan checks after, every step passed (14 of 14). CI3 ran it on commit
 f3dd35d, with the new scan stitching and clock scripts: 14 of 14 passed.
 
+S1 is the first full sign-off run, on the R4 database of commit 951cfed,
+with ``--record``. Its WNS, TNS and hold figures are sign-off's, with
+parasitics extracted at each corner.
+
 The records beside this table are "First placement (P1 to P3)", "First
-clock tree (C1)", "The project's own checks on C1 and their bad inputs" and
-"Clock trees, scan ends and first route (P4, C2 to C10, R1)". Figures of C10
-and R1 are from the project's checks on placement estimates after global
+clock tree (C1)", "The project's own checks on C1 and their bad inputs",
+"Clock trees, scan ends and first route (P4, C2 to C10, R1)" and "Detailed
+routing and the first full sign-off run (R2 to R4, P5, P6, S1)". Figures of
+C10 and R1 are from the project's checks on placement estimates after global
 routing.

@@ -12,49 +12,54 @@ ordering. The block is one flat level, `ullswater_pae`, in SystemVerilog,
 taken through OpenROAD-flow-scripts on sky130hd at 83.3 MHz (12.0 ns), with
 six SRAM macros.
 
-![Placed layout](runs/placed.png)
+![Routed layout](runs/routed.png)
 
-The picture is the placed database of run P3, drawn by `make picture`
+The picture is the routed database of run R4, drawn by `make picture`
 (scripts/layout_boxes.tcl and scripts/layout_picture.py), with standard cells coloured by
 unit: scheduler purple, ingress cyan, expanders blue, lane queues brown,
 deskew red, capture green, merger orange; SRAM data pins red, control pins
 blue; soft blockages hatched.
 
-**Status: not signed off.** The design is placed at 12.0 ns, its clock trees
-meet their windows on placement estimates, and global routing has no
-overflow. Detailed routing does not yet converge, so there is no GDS and no
-full `signoff` run (see Open).
+**Status: not signed off.** `make signoff` builds the GDS and runs every
+check, but the detailed router does not converge in the scheduler's block.
+The flow stops it after three passes, and the first full sign-off run (S1)
+ends in `SIGNOFF FAIL` with routing, DRC, LVS, antenna, setup and
+electrical misses that all follow from the routing (see Open). The block
+is one level, so its own timing is flat timing.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Vector fill, sustained workload | 1000 per mille | 1000 | bench `workload` |
-| Queue head to vector port | at most 9 cycles | 5 (6 with a dependency) | bench, worst over all runs |
-| Ready to resume | at most 7 cycles | 6 | bench, worst over all runs |
+| Vector fill, sustained workload | 1000 per mille | 1000 | S1 bench |
+| Queue head to vector port | at most 9 cycles | 5 (6 with a dependency) | S1 bench, worst over all runs |
+| Ready to resume | at most 7 cycles | 6 | S1 bench, worst over all runs |
 | Issue decision | one cycle | one cycle from registered inputs | RTL, pipeline model |
-| Placed setup at ss, func, ideal clocks | no worse than -0.6 ns | +1.199 ns, TNS 0 | P3 |
-| Placed hold at ff, ideal clocks | 0 | +0.147 ns | P3 |
+| Setup at ss, both modes | 0 | -0.393 ns, 5 endpoints, TNS -1.004 ns | S1 |
+| Hold at ff, both modes | 0 | +0.013 ns in func, +0.003 ns in shift | S1 |
+| Port budgets | as specified | every interface met at ss and ff, worst setup 3.068 ns | port timing on S1 |
 | Starting utilization | 46% | 46.1% | P3 floorplan |
 | Outline | 1.5:1, wider than tall | die 2497.8 x 1672.8 um, core 2477.6 x 1651.0 um | P3 |
 | Cells | about 35,000 planned | 28,727 synthesized at SCOREBOARD_DEPTH 48 | P3 |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | signoff mutants, CI1 |
-| RTL coverage | 90% of lines and branches | 99.6% of lines, 96.5% of branches | signoff coverage on commit 71fa8a0 |
-| Gray-bus delay and spread | under 10 ns and 2.0 ns | all 16 buses within, placement estimate | gray report on C10 |
-| clk_core insertion and skew | 3.0 to 3.4 ns, 0.6 ns | 3.17 to 3.36 ns at the port registers, 0.55 ns, placement estimate | clock report on C10 |
-| Lane clock insertion and skew | under 3.0 ns, 0.5 ns | 1.40 to 1.52 ns, 0.04 ns, placement estimate | clock report on C10 |
-| Scan shift hold | 0 | +0.138 ns at ss, +0.005 ns at ff, placement estimate | clock report on C10 |
-| Global routing | no overflow | 0 overflow, setup +0.987 ns at ss, hold +0.050 ns at ff | R1 |
-| Detailed routing | no violations | stopped after two passes at 19,020 | R1 |
-| Static IR drop | 3% per rail | not run yet | |
-| Routed timing, DRC, LVS, antennas | sign-off | not run yet | |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | S1 |
+| RTL coverage | 90% of lines and branches | 99.6% of lines, 96.5% of branches | S1 |
+| Gray-bus delay and spread | under 10 ns and 2.0 ns | all 16 buses, at most 1.21 ns and 0.42 ns | gray report on S1 |
+| clk_core insertion at port registers | 3.0 to 3.4 ns | 3.015 to 3.368 ns | clock report on S1 |
+| clk_core skew | 0.6 ns | 0.738 ns over all registers, 0.285 ns over port registers | clock report and S1 |
+| Lane clock insertion and skew | under 3.0 ns, 0.5 ns | 1.37 to 1.49 ns, at most 0.05 ns | clock report on S1 |
+| Scan shift hold | 0 | +0.236 ns at ss, +0.003 ns at ff | clock report on S1 |
+| Static IR drop | 3% per rail | 0.24% on each rail | S1 |
+| Power, workload at tt | none | 85.6 mW (SRAMs at 4 mW each) | S1 |
+| Global routing | no overflow | 0 overflow | R4 |
+| Detailed routing | no violations | 17,489 after three passes (stopped) | R4 |
+| DRC, LVS, antennas | clean | 4,017 DRC markers, 813 shorts, 63 nets | S1 |
 
-Runs are named in [runs/runs.rst](runs/runs.rst). P3 is the placement of
-the RTL at commit efdce62, CI1 the CI script on a clean clone of commit
-46c0b0b, C10 the clock tree on the P4 placement (chains ending on reset
-flops) and R1 its global route. C10 and R1 figures use parasitics estimated
-from placement, so none of them is a sign-off figure. The bench figures come
-from CI1 and were the same in CI2.
+Runs are named in [runs/runs.rst](runs/runs.rst). S1 is `signoff run` on
+the R4 database of commit 951cfed, whose RTL is that of commit efdce62;
+P3 is the placement of that RTL. The clock, Gray-bus and port figures come
+from the project's own scripts on S1's extracted parasitics. SRAM timing and
+power rest on the kit's typical-only views, so every figure that involves
+an SRAM is an estimate.
 
 ## Closed and open
 
@@ -62,20 +67,30 @@ Closed: the specification (doc/specification.rst and doc/interface.rst), the
 design review table (doc/design_review.rst), the ordering-protocol models
 (doc/ordering_model.rst, `make model`), the RTL of every unit at full size,
 the reference model and the self-checking testbench (doc/verification.rst),
-the integration notes (doc/integration.rst),
-constraints for both modes, and the flow through placement with the
-floorplan, power grid and scan chains of the plan. CI runs the bench,
-coverage and mutants, the flow through placement, `signoff run --early` and the floorplan
-check.
+the integration notes (doc/integration.rst), constraints for both modes, the
+flow to a GDS with the floorplan, power grid, scan chains and clock trees of
+the plan, the hand-off views (`make handoff`) and `make signoff`. CI runs the
+bench, coverage and mutants, the flow through placement, `signoff run
+--early` and the floorplan check.
+
+**RTL freeze.** The RTL is frozen at commit efdce62. No report of S1 asks
+for an RTL change so far. A later change needs a reason from a report, a
+review or a failing test, and its commit names that reason.
 
 Open, each listed in `signoff/pending` with its figure:
 
-- detailed routing: the first attempt (R1) was stopped after two passes with
-  19,020 violations, most of them met1 shorts near the antenna diodes;
-- the GDS, parasitic extraction and every sign-off check that needs them;
-- clock insertion, skew and shift hold measured with extracted parasitics
-  (the shift hold margin at ff is 5 ps on estimates);
+- detailed routing: the router leaves 17,489 violations after three passes,
+  three quarters of them in the scheduler's block, where the scoreboard's
+  broadcast buses crowd met1 and met2 (runs/detailed_route.rst);
+- from that: 4,017 DRC markers, 813 LVS shorts, 63 antenna nets, setup at
+  -0.393 ns on 5 endpoints, 525 slew and 43 capacitance misses at ss, and
+  one clock pin 0.78 ps over its slew limit at tt;
+- clk_core skew over all registers, 0.738 ns against 0.6 (the port
+  registers meet their window and their own skew);
 - the cell count below the planned 35,000 (below).
+
+Hold at the fast corner passes with only 3 ps in shift and 13 ps in func,
+and is listed here as a weakness rather than a miss.
 
 The plan sized the block at about 35,000 cells. The RTL implements every unit
 of the plan at full size, and at the largest accepted scoreboard depth (48)
@@ -98,6 +113,10 @@ sky130A PDK in `$PDK_ROOT` with `sky130_fd_sc_hd` and `sky130_sram_macros`.
 | `make function` | bench and mutants |
 | `make synth`, `make floorplan`, `make place` | the flow, with a database saved after each stage in `build/flow` |
 | `make early` | `signoff run --early` on the placed database |
+| `make gds` | the flow to `6_final.gds`, with the router stopped after three passes |
+| `make signoff` | the flow to the GDS, then `signoff run` (every check, both modes, all corners), the project's own checks, the floorplan check and the hand-off views |
+| `make handoff` | GDS, abstract LEF, one Liberty view per corner, netlist, SPEF, both SDCs and a port timing summary per corner, in `build/handoff` |
+| `make picture` | the layout picture of the final database |
 | `make check-floorplan` | utilization, keep-outs, pin sides, macro orientation, supplies, routing layers and scan chains on the placed database |
 | `make checks` | scan shift simulation, four-state check, Gray-bus, clock and port timing reports |
 | `make check-faults` | each of the project's own checks on its deliberate bad input |
