@@ -1,5 +1,5 @@
-Detailed routing and the first full sign-off run (R2 to R4, P5, P6, S1)
-=======================================================================
+Detailed routing and the first full sign-off runs (R2 to R4, P5, P6, S1, S2)
+============================================================================
 
 All runs start from the P4 placement and the C10 clock tree unless the row
 says otherwise, with 8 threads for the flow's own stages. The RTL is that of
@@ -27,11 +27,13 @@ scheduler's block at the centre of the band. Most met1 shorts are
 net's met1 wire. The scheduler's scoreboard compares every entry with the
 head and completion counts of all four lanes, so about 150 broadcast nets
 reach all 48 entries. Most hot spots that global routing worked on in its
-19 extra iterations lie in this block too. The router's third pass removed only 8% of what
-was left, so at about 14 minutes a pass it would not finish in 64 passes.
+19 extra iterations lie in this block too. The router's third pass removed
+only 8% of what was left. At that rate about a hundred violations would
+still stand after the flow's 64 passes, which would take some 15 hours at
+14 minutes a pass (an extrapolation, not a run).
 
-Two changes that spread the block (P5, R3, P6)
-----------------------------------------------
+Three changes tried (P5, R3, P6)
+--------------------------------
 
 .. list-table::
    :header-rows: 1
@@ -137,7 +139,11 @@ Hold passes at every corner in both modes, but thinly at the fast corner:
 registers pass at all three corners (clk_core 0.285 ns at ss against 0.5).
 The setup misses run from the scheduler's block to lane 3's queue through
 the detoured routes, and most slew misses lie on nets of the same block
-and on the timing-set SRAM's address and data pins.
+and on the timing-set SRAM's address and data pins. The clk_core skew miss
+of the project's clock report comes from the same block: its registers
+are the latest (3.62 ns at ss), lane 3's expander counters the earliest
+(2.88 ns), and 595 of the 5,081 register clock pins lie more than 0.6 ns
+after the earliest (read in a separate STA session on S1's parasitics).
 
 The project's own checks on S1's parasitics gave:
 
@@ -167,6 +173,30 @@ The project's own checks on S1's parasitics gave:
 (sessions of 139, 62 and 70 s). Its port summary uses the flow's own
 OpenRCX extraction, so its figures differ from sign-off's by up to 0.14 ns
 (``desc_valid`` setup 3.204 ns against 3.068).
+
+The same from a clean checkout (S2)
+-----------------------------------
+
+``make signoff`` ran on a fresh clone of commit 951cfed with an empty home
+folder, from synthesis on, in 2 hours 20 minutes, beside other runs. Its
+final database is byte for byte that of R4 (the same checksum), and the
+files that are not flow inputs (the pending list and ``runs/signoff.csv``)
+were brought to commit 2bf706a before its sign-off step began. The verdict
+was:
+
+::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF OPEN ullswater_pae (not signed off): 22 passed; open: routing, antenna,
+    drc, lvs, slack, clocks, electrical; not applicable: lock, frozen, rebuilt, levels, faults
+
+Every open item is on the pending list, and every figure matched S1's
+record. The lock check is not applicable outside the project's own
+checkout. The project's own checks gave the same results as on S1 (the
+clock report failing on skew alone), and the hand-off views were written.
+The Makefile of that commit stopped ``make checks`` at the clock report, so
+the port timing summary was run by hand afterwards (10 of 10 passed, the
+same figures); ``make signoff`` now runs every check with ``make -k``.
 
 What comes next
 ---------------

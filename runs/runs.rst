@@ -156,6 +156,15 @@ stage reached.
      - 0
      - 17,489 (router); 4,017 (sign-off drc)
      - 381,920 um2 of cells, 47% of the core
+   * - S2
+     - clean clone of commit 951cfed
+     - ``make signoff``, GDS and every check
+     - -0.393
+     - -1.004
+     - +0.013; shift +0.003
+     - 0
+     - 4,017 (sign-off drc)
+     - the R4 database again, same checksum
 
 CI1 is the continuous-integration script run on a clean clone of commit
 46c0b0b with an empty home folder: lock, design, bench and mutants in 213 s
@@ -166,14 +175,19 @@ taps) in 136 s and the floorplan check (56 items) in 7 s. Every step passed,
 the function step: function 294 s, placement 1117 s beside it, early and
 floorplan checks after, every step passed (14 of 14). CI3 ran it on commit
 f3dd35d, with the new scan stitching and clock scripts: 14 of 14 passed.
+CI4 ran it on commit 2bf706a, beside a clean ``make signoff``: function
+272 s, placement 1067 s beside it, early checks 144 s, floorplan checks
+73 s, 14 of 14 passed in 25 minutes.
 
 S1 is the first full sign-off run, on the R4 database of commit 951cfed,
 with ``--record``. Its WNS, TNS and hold figures are sign-off's, with
-parasitics extracted at each corner.
+parasitics extracted at each corner. S2 is ``make signoff`` on a clean
+clone of the same commit: the same final database, ``SIGNOFF OPEN`` with
+every miss on the pending list.
 
 The records beside this table are "First placement (P1 to P3)", "First
 clock tree (C1)", "The project's own checks on C1 and their bad inputs",
 "Clock trees, scan ends and first route (P4, C2 to C10, R1)" and "Detailed
-routing and the first full sign-off run (R2 to R4, P5, P6, S1)". Figures of
+routing and the first full sign-off runs (R2 to R4, P5, P6, S1, S2)". Figures of
 C10 and R1 are from the project's checks on placement estimates after global
 routing.

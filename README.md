@@ -22,9 +22,10 @@ blue; soft blockages hatched.
 
 **Status: not signed off.** `make signoff` builds the GDS and runs every
 check, but the detailed router does not converge in the scheduler's block.
-The flow stops it after three passes, and the first full sign-off run (S1)
-ends in `SIGNOFF FAIL` with routing, DRC, LVS, antenna, setup and
-electrical misses that all follow from the routing (see Open). The block
+The flow stops it after three passes. `make signoff` on a clean checkout
+(run S2) ends in `SIGNOFF OPEN`: 22 checks pass, and the routing, DRC, LVS,
+antenna, setup, electrical and clock slew misses that remain all follow
+from the routing and stand in `signoff/pending` (see Open). The block
 is one level, so its own timing is flat timing.
 
 ## Targets
@@ -55,7 +56,8 @@ is one level, so its own timing is flat timing.
 | DRC, LVS, antennas | clean | 4,017 DRC markers, 813 shorts, 63 nets | S1 |
 
 Runs are named in [runs/runs.rst](runs/runs.rst). S1 is `signoff run` on
-the R4 database of commit 951cfed, whose RTL is that of commit efdce62;
+the R4 database of commit 951cfed, whose RTL is that of commit efdce62, and
+S2 the same from a clean checkout, with the same database and figures;
 P3 is the placement of that RTL. The clock, Gray-bus and port figures come
 from the project's own scripts on S1's extracted parasitics. SRAM timing and
 power rest on the kit's typical-only views, so every figure that involves
