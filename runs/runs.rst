@@ -179,6 +179,13 @@ CI4 ran it on commit 2bf706a, beside a clean ``make signoff``: function
 272 s, placement 1067 s beside it, early checks 144 s, floorplan checks
 73 s, 14 of 14 passed in 25 minutes.
 
+The RTL is frozen at commit efdce62, the RTL of every run from P3 on. The
+reports of S1 call for no RTL change: the setup misses and the clock skew
+miss come from the unconverged routing, hold on the capture inputs passes
+(worst lane +0.217 ns at ss and +0.620 ns at ff, port timing on S1), and the scan and four-state
+checks pass. A later RTL change needs a reason from a report, a review or a
+failing test.
+
 S1 is the first full sign-off run, on the R4 database of commit 951cfed,
 with ``--record``. Its WNS, TNS and hold figures are sign-off's, with
 parasitics extracted at each corner. S2 is ``make signoff`` on a clean
