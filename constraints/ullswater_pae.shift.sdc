@@ -41,9 +41,8 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
-# The SRAM views are typical only.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */sky130_sram_*]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram_*]
+# The SRAM views are typical only. Their derates follow the kit's corner delays, from a generated file beside this one.
+source [file join [file dirname [info script]] sram_derate.tcl]
 
 # Transition
 # The SRAM views allow 0.04 ns on their inputs, which no driver meets. Their pins are held to this bound instead,
