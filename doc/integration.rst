@@ -92,11 +92,16 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views from the final database into
-``build/handoff``, with a manifest that names the database and its checksum.
+``build/handoff``. ``HANDOFF_ODB``, ``HANDOFF_GDS`` and ``HANDOFF_DIR``
+name another database, layout or folder, and the session logs go to a
+folder of the same name with ``-logs`` appended. Each corner's views come
+from an openroad session of their own, because a session that holds
+several corners gives the fast model the slow corner's clock-to-output.
+The target stops without writing the manifest if any step fails.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 45 55
 
    * - File
      - Contents
@@ -104,25 +109,87 @@ Hand-off views
      - the layout, with the SRAMs' own GDS merged in
    * - ``ullswater_pae.lef``
      - abstract with pins and obstructions, supplies on met5
-   * - ``ullswater_pae_ss_100C_1v60.lib`` and the tt and ff views
-     - timing models, one corner each, written in sessions of their own
    * - ``ullswater_pae.v``
-     - netlist without fill, tap and diode cells
-   * - ``ullswater_pae.spef``
-     - parasitics from OpenRCX with the platform's rules (one process
-       corner)
-   * - ``ullswater_pae.func.sdc``, ``ullswater_pae.shift.sdc``
-     - the block's constraints for both modes, as committed
-   * - ``ullswater_pae.func.resolved.sdc``
-     - the functional constraints with the port delays worked out against
-       the built tree
-   * - ``ullswater_pae_*.port_timing.txt``
-     - worst setup and hold slack of every port bus at each corner
+     - netlist of the logic, without physical cells
+   * - ``ullswater_pae.physical.v``
+     - netlist of every instance of the layout, which matches the SPEF
+   * - ``ullswater_pae_ss_100C_1v60.spef`` and the tt and ff files
+     - parasitics, one file for each corner
+   * - ``ullswater_pae_ss_100C_1v60.lib`` and the tt and ff files
+     - timing models, one corner each
+   * - ``ullswater_pae_ss_100C_1v60.port_timing.txt`` and the tt and ff
+       files
+     - worst setup and hold slack of every port bus, with the setup and
+       hold time at each input pin and the latest and earliest arrival at
+       each output pin
+   * - ``ullswater_pae.liberty_vs_port_timing.txt``
+     - the port arcs of each timing model set beside the summary of its
+       corner
+   * - ``ullswater_pae.func.resolved.sdc`` and
+       ``ullswater_pae.shift.resolved.sdc``
+     - the constraints of both modes, with the port delays worked out
+       against the built tree
+   * - ``ullswater_pae.sdc_check.txt``
+     - the result of reading both resolved files in a fresh session
+   * - ``ullswater_pae.func.sdc``, ``ullswater_pae.shift.sdc`` and the
+       files that they source
+     - the constraints as committed, for the sign-off tool
+   * - ``ullswater_pae.scan.txt``
+     - scan description for test
+   * - ``ullswater_pae.scan_chain0.order`` to
+       ``ullswater_pae.scan_chain7.order``
+     - the elements of each chain in shift order
+   * - ``manifest.txt``
+     - every file with its size and SHA-256 checksum, the database and
+       layout that they came from with their checksums, the source of the
+       parasitics and the physical cells left out of the logic netlist
 
-The committed SDCs set port delays against the tree's mean register clock
-through procedures of the sign-off tool, so an integrator without that tool
-reads the resolved copy. The timing models leave out OCV derates and the
-SRAM derate, and every SRAM arc in them comes from the kit's typical view.
+The SPEFs are sign-off's own extraction of the database, with maximum RC
+at ss, nominal at tt and minimum RC at ff, when all three are newer than
+the database and sign-off's report names the database's checksum.
+Otherwise the flow's OpenRCX SPEF beside the database is copied to all
+three corners. Its single set of rules does not follow the corner, and the
+manifest says which source was used and why.
+
+Physical cells are those without a signal pin (fill, well taps and
+decap) and the antenna diodes, whose one pin only loads a net. Tie cells
+drive logic and stay in both netlists. The SPEF holds the diodes' nets, so
+it must be read with ``ullswater_pae.physical.v``. The fill and tap cells
+in that netlist have no Liberty cell and no timing.
+
+OpenSTA writes the timing models from the functional constraints without
+``set_driving_cell``, so no input arc contains a driver. The models leave
+out every derate of the constraints (5% on cells and nets, and the SRAM
+derates), and each clock-to-output arc holds the latest arrival only,
+which then also serves for hold at the chip level. Every SRAM arc in them
+comes from the kit's typical view. The comparison file
+sets the slack that each port's model arcs give beside the slack of the
+summary at each corner. Where the model's slack is the larger, the model
+is optimistic, and the chip's own derates must cover the difference.
+
+The committed constraints set the port delays against the tree's mean
+register clock through procedures of the sign-off tool, so an integrator
+without that tool reads the resolved files. Both are taken in the slow
+corner's session, so their reference pins and SRAM derates are those of
+ss_100C_1v60. Each is read into a fresh openroad session with the
+physical netlist, the ss SPEF, the kit's ss Liberty and the SRAM views,
+followed by ``check_setup`` and ``report_checks``. Any warning or error
+fails the step, except three that the check names in its report: fill and
+tap cells without a Liberty cell, the SRAMs' unused second-port clock pins
+that tie cells hold low, and a derate above 2.0 on an SRAM view, which
+OpenSTA warns about on every read. ``make handoff-sdc-faults`` shows the
+check failing on three deliberate bad inputs from ``tests/cases``: a call
+to a sign-off procedure, a pin that the netlist does not have, and a lane
+clock that is deleted, which leaves its endpoints unconstrained.
+
+The scan description is traced through the connections of the database,
+from each ``scan_in`` port to its ``scan_out`` port, and compared with the
+flow's own chain listing. It gives the shift conditions, taken from the
+resolved shift constraints, and each chain's ports, length and shift
+cycles. Every lockup latch is listed with its place and the two clock
+branches that it joins. In shift ``test_mode`` and ``scan_en`` are 1, the
+resets are held released, and ``clk_core`` runs at 20 MHz as the only
+clock.
 
 Hand-off status
 ---------------

@@ -3,48 +3,88 @@
 HANDOFF_ODB ?= $(FLOW_RESULTS)/6_final.odb
 HANDOFF_GDS ?= $(FLOW_RESULTS)/6_final.gds
 HANDOFF_DIR ?= build/handoff
+HANDOFF_LOGS ?= $(HANDOFF_DIR)-logs
 HANDOFF_THREADS ?= 4
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_SDCS := constraints/ullswater_pae.func.sdc constraints/ullswater_pae.shift.sdc
-HANDOFF_VIEWS := ullswater_pae.lef ullswater_pae.v ullswater_pae.spef ullswater_pae.func.resolved.sdc \
-	$(foreach corner,$(HANDOFF_CORNERS),ullswater_pae_$(corner).lib ullswater_pae_$(corner).port_timing.txt)
-HANDOFF_COPIES := ullswater_pae.gds $(notdir $(HANDOFF_SDCS))
+# Files that the committed SDCs source from beside themselves
+HANDOFF_SDC_INCLUDES := $(wildcard constraints/*.tcl)
 
-.PHONY: handoff
+# Sessions as corner:mode:main, run one after another. The main session also writes the abstract, the netlists and
+# the resolved functional constraints; the shift session writes the resolved shift constraints and the scan description.
+HANDOFF_SESSIONS := ss_100C_1v60:func:1 ss_100C_1v60:shift:0 tt_025C_1v80:func:0 ff_n40C_1v95:func:0
+
+.PHONY: handoff handoff-sdc-faults
 
 # A missing database, GDS, SDC or SRAM view has no rule here, so make stops before any session starts.
-# The sessions run one after another, one corner each, and the slow one also writes the abstract and netlist.
-handoff: $(HANDOFF_ODB) $(HANDOFF_GDS) $(HANDOFF_SDCS) $(FLOW_VIEWS)
-	mkdir -p $(HANDOFF_DIR)/sessions
-	cd $(HANDOFF_DIR) && rm -f $(HANDOFF_VIEWS) $(HANDOFF_COPIES) manifest.txt
-	for corner in $(HANDOFF_CORNERS); do \
+# A failed step stops the target before the manifest is written.
+handoff: $(HANDOFF_ODB) $(HANDOFF_GDS) $(HANDOFF_SDCS) $(HANDOFF_SDC_INCLUDES) $(FLOW_VIEWS)
+	mkdir -p $(HANDOFF_DIR) $(HANDOFF_LOGS)
+	rm -f $(HANDOFF_DIR)/ullswater_pae* $(HANDOFF_DIR)/manifest.txt $(addprefix $(HANDOFF_DIR)/,$(notdir $(HANDOFF_SDC_INCLUDES)))
+	rm -f $(HANDOFF_LOGS)/*.log $(HANDOFF_LOGS)/*.txt $(HANDOFF_LOGS)/start
+	date +%s > $(HANDOFF_LOGS)/start
+
+# Parasitics
+	start=$$SECONDS; \
+	flow/scripts/handoff_parasitics $(HANDOFF_ODB) $(HANDOFF_DIR) $(HANDOFF_LOGS) $(HANDOFF_CORNERS) || exit 1; \
+	echo "handoff: parasitics took $$((SECONDS - start)) s"
+
+# Sessions
+	for session in $(HANDOFF_SESSIONS); do \
+	    IFS=: read -r corner mode main <<< "$$session"; \
 	    start=$$SECONDS; \
-	    log=$(HANDOFF_DIR)/sessions/$$corner.log; \
-	    PAE_HANDOFF_ODB=$(HANDOFF_ODB) PAE_HANDOFF_CORNER=$$corner PAE_HANDOFF_DIR=$(HANDOFF_DIR) \
-	    PAE_HANDOFF_ABSTRACT=$$([ $$corner = ss_100C_1v60 ] && echo 1 || echo 0) \
-	        openroad -exit -no_init -threads $(HANDOFF_THREADS) flow/scripts/handoff_views.tcl > $$log 2>&1 \
-	        || { tail -5 $$log; echo "handoff: session $$corner failed, see $$log"; exit 1; }; \
-	    echo "handoff: session $$corner took $$((SECONDS - start)) s"; \
+	    log=$(HANDOFF_LOGS)/$$corner.$$mode.log; \
+	    PAE_HANDOFF_ODB=$(HANDOFF_ODB) PAE_HANDOFF_CORNER=$$corner PAE_HANDOFF_MODE=$$mode PAE_HANDOFF_MAIN=$$main \
+	    PAE_HANDOFF_DIR=$(HANDOFF_DIR) PAE_HANDOFF_LOGS=$(HANDOFF_LOGS) \
+	        timeout 3600 openroad -exit -no_init -threads $(HANDOFF_THREADS) flow/scripts/handoff_views.tcl > $$log 2>&1 \
+	        || { tail -5 $$log; echo "handoff: session $$corner $$mode failed, see $$log"; exit 1; }; \
+	    echo "handoff: session $$corner $$mode took $$((SECONDS - start)) s"; \
 	done
 
 # Copies
 	cp $(HANDOFF_GDS) $(HANDOFF_DIR)/ullswater_pae.gds
-	cp $(HANDOFF_SDCS) $(HANDOFF_DIR)/
+	cp $(HANDOFF_SDCS) $(HANDOFF_SDC_INCLUDES) $(HANDOFF_DIR)/
+
+# Resolved constraints in fresh sessions
+	start=$$SECONDS; \
+	flow/scripts/handoff_sdc_check $(HANDOFF_DIR) $(HANDOFF_LOGS) > $(HANDOFF_DIR)/ullswater_pae.sdc_check.txt; \
+	status=$$?; \
+	cat $(HANDOFF_DIR)/ullswater_pae.sdc_check.txt; \
+	echo "handoff: constraint check took $$((SECONDS - start)) s"; \
+	exit $$status
+
+# Liberty against the port timing summaries
+	tclsh flow/scripts/handoff_liberty_compare.tcl $(HANDOFF_DIR) $(HANDOFF_CORNERS)
 
 # Manifest
-	{ \
-	    echo "database $(abspath $(HANDOFF_ODB)), md5 $$(md5sum < $(HANDOFF_ODB) | cut -d ' ' -f 1)"; \
-	    echo ""; \
-	    printf '%-44s %12s  %s\n' file bytes source; \
-	    for file in $(HANDOFF_VIEWS) $(HANDOFF_COPIES); do \
-	        test -s $(HANDOFF_DIR)/$$file || { echo "handoff: $$file is missing or empty" >&2; exit 1; }; \
-	        case $$file in \
-	            *.gds) source=$(abspath $(HANDOFF_GDS)) ;; \
-	            *.resolved.sdc) source="the SDC below, with the tree of $(abspath $(HANDOFF_ODB))" ;; \
-	            *.sdc) source=constraints/$$file ;; \
-	            *) source=$(abspath $(HANDOFF_ODB)) ;; \
-	        esac; \
-	        printf '%-44s %12s  %s\n' $$file $$(stat -c %s $(HANDOFF_DIR)/$$file) "$$source"; \
-	    done; \
-	} > $(HANDOFF_DIR)/manifest.txt
-	cat $(HANDOFF_DIR)/manifest.txt
+	flow/scripts/handoff_manifest $(HANDOFF_DIR) $(HANDOFF_LOGS) $(HANDOFF_ODB) $(HANDOFF_GDS)
+	echo "handoff: $$(( $$(date +%s) - $$(cat $(HANDOFF_LOGS)/start) )) s in all"
+
+# The constraint check on deliberate bad inputs, each read after the resolved functional SDC of HANDOFF_DIR.
+# Each must fail, and with the message that its input provokes.
+HANDOFF_FAULTS := build/checks/handoff_sdc_faults
+handoff-sdc-faults:
+	@mkdir -p $(HANDOFF_FAULTS); \
+	cp $(HANDOFF_LOGS)/physical_masters.txt $(HANDOFF_FAULTS)/; \
+	passed=0; \
+	failed=0; \
+	for entry in 'unknown_command:invalid command name "at_mean_arrival"' \
+	             "unmatched_pin:u_merger.no_such_register/D' not found" \
+	             'deleted_clock:There are [0-9]* unconstrained endpoints'; do \
+	    case=$${entry%%:*}; \
+	    expected=$${entry#*:}; \
+	    output=$(HANDOFF_FAULTS)/$$case.out; \
+	    if PAE_SDC_CHECK_EXTRA=tests/cases/handoff_sdc_$$case.sdc \
+	        flow/scripts/handoff_sdc_check $(HANDOFF_DIR) $(HANDOFF_FAULTS) func > $$output 2>&1; then \
+	        echo "FAIL  $$case: the check passed, see $$output"; \
+	        failed=$$((failed + 1)); \
+	    elif grep -q -- "$$expected" $$output; then \
+	        echo "pass  $$case: $$(grep -m 1 -- "$$expected" $$output | sed 's/^ *//')"; \
+	        passed=$$((passed + 1)); \
+	    else \
+	        echo "FAIL  $$case: failed, but not with '$$expected', see $$output"; \
+	        failed=$$((failed + 1)); \
+	    fi; \
+	done; \
+	echo "handoff_sdc_faults: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
