@@ -1,9 +1,9 @@
 // Ordering scoreboard and the one-cycle issue decision for all four lanes.
-// Each scoreboard entry names a waiter and a target (lane and 12-bit sequence number). The ingress makes entries,
-// and an entry is freed when its target completes. Every cycle a lane's head descriptor issues when its expander's
-// current descriptor ends in the next cycle (or it has none) and, if the head carries the waits flag, no entry
-// names it. The decision takes registered inputs only and lands in per-lane issue registers (g_lane[N]) that the
-// floorplan places beside each expander.
+// Each scoreboard entry holds its waiter and its target as a lane and a distance, modulo 4096, from that lane's head
+// or completed count, and counts the distance down as the lane issues or completes. The ingress makes entries, and an
+// entry is freed when its target completes. Every cycle, from registered inputs only, a lane's head descriptor issues
+// into a per-lane register (g_lane[N]) beside its expander when the expander's current descriptor ends in the next
+// cycle (or it has none) and, if the head carries the waits flag, no entry names it.
 module pae_scheduler #(
     parameter int SCOREBOARD_DEPTH = 48
 ) (
@@ -51,16 +51,16 @@ module pae_scheduler #(
     logic [3:0]       one_cycle_running;
 
     // Scoreboard
-    // Each entry keeps registered flags, computed from registered counts only, that say whether its waiter is at
-    // the lane head or one behind it (as of the previous cycle, so no issue decision feeds them), and whether its
-    // target is the next descriptor of its lane to complete.
+    // Each entry keeps registered flags that say whether its waiter is at the lane head or one behind it (as of the
+    // previous cycle, so no issue decision feeds them), and whether its target is the next descriptor of its lane to
+    // complete.
     logic [DEPTH-1:0]       entry_valid;
     logic [DEPTH-1:0][3:0]  waiter_lane;
-    logic [DEPTH-1:0][11:0] waiter_seq;
+    logic [DEPTH-1:0][11:0] waiter_distance;
     logic [DEPTH-1:0]       waiter_at_head;
     logic [DEPTH-1:0]       waiter_behind_head;
     logic [DEPTH-1:0][3:0]  target_lane;
-    logic [DEPTH-1:0][11:0] target_seq;
+    logic [DEPTH-1:0][11:0] target_distance;
     logic [DEPTH-1:0]       target_next;
 
     logic [3:0][11:0]       head_seq_plus;
@@ -69,6 +69,8 @@ module pae_scheduler #(
     logic [DEPTH-1:0]       write_slot;
     logic [3:0]             new_waiter_lane;
     logic [3:0]             new_target_lane;
+    logic [11:0]            new_waiter_distance;
+    logic [11:0]            new_target_distance;
     logic                   new_at_head;
     logic                   new_behind_head;
     logic                   new_target_next;
@@ -187,6 +189,8 @@ module pae_scheduler #(
     // entry is not made. The waiter reaches its queue no earlier than the write cycle, so it cannot issue in it.
     assign new_waiter_lane = 4'b0001 << entry_waiter_lane;
     assign new_target_lane = 4'b0001 << entry_target_lane;
+    assign new_waiter_distance = entry_waiter_seq - head_seq[entry_waiter_lane];
+    assign new_target_distance = entry_target_seq - completed_seq_next[entry_target_lane];
     assign new_at_head = (entry_waiter_seq == head_seq[entry_waiter_lane]);
     assign new_behind_head = (entry_waiter_seq == head_seq_plus[entry_waiter_lane]);
     assign new_target_next = (entry_target_seq == completed_seq_next[entry_target_lane]);
@@ -195,10 +199,15 @@ module pae_scheduler #(
     // The lowest free slot takes the entry.
     assign write_slot = entry_write ? (~entry_valid & (entry_valid + DEPTH'(1))) : '0;
 
-    // Entry freeing
+    // Lane events per entry
+    logic [DEPTH-1:0] waiter_issue;
+    logic [DEPTH-1:0] target_complete;
+
     always_comb begin
         for (int entry = 0; entry < DEPTH; entry++) begin
-            entry_freed[entry] = entry_valid[entry] & target_next[entry] & |(complete & target_lane[entry]);
+            waiter_issue[entry] = |(issue & waiter_lane[entry]);
+            target_complete[entry] = |(complete & target_lane[entry]);
+            entry_freed[entry] = entry_valid[entry] & target_next[entry] & target_complete[entry];
         end
     end
 
@@ -211,37 +220,25 @@ module pae_scheduler #(
     end
 
     // Entry fields and flags: data only, read only while the entry is valid.
-    logic [DEPTH-1:0][11:0] waiter_head;
-    logic [DEPTH-1:0][11:0] waiter_head_plus;
-    logic [DEPTH-1:0][11:0] target_completed;
-
-    always_comb begin
-        for (int entry = 0; entry < DEPTH; entry++) begin
-            waiter_head[entry] = '0;
-            waiter_head_plus[entry] = '0;
-            target_completed[entry] = '0;
-            for (int lane = 0; lane < 4; lane++) begin
-                waiter_head[entry] = waiter_head[entry] | (head_seq[lane] & {12{waiter_lane[entry][lane]}});
-                waiter_head_plus[entry] = waiter_head_plus[entry] | (head_seq_plus[lane] & {12{waiter_lane[entry][lane]}});
-                target_completed[entry] = target_completed[entry] | (completed_seq_next[lane] & {12{target_lane[entry][lane]}});
-            end
-        end
-    end
-
+    // The waiter distance counts from the head of the previous cycle, because it follows the registered issue rather
+    // than issue_now, which keeps the issue decision out of the entries. Its compares add this cycle's issue to make
+    // up for the lag. The target distance counts from the completed count of this cycle.
     always_ff @(posedge clk) begin
         for (int entry = 0; entry < DEPTH; entry++) begin
             if (write_slot[entry]) begin
                 waiter_lane[entry] <= new_waiter_lane;
-                waiter_seq[entry] <= entry_waiter_seq;
+                waiter_distance[entry] <= new_waiter_distance;
                 target_lane[entry] <= new_target_lane;
-                target_seq[entry] <= entry_target_seq;
+                target_distance[entry] <= new_target_distance;
                 waiter_at_head[entry] <= new_at_head;
                 waiter_behind_head[entry] <= new_behind_head;
                 target_next[entry] <= new_target_next;
             end else begin
-                waiter_at_head[entry] <= (waiter_seq[entry] == waiter_head[entry]);
-                waiter_behind_head[entry] <= (waiter_seq[entry] == waiter_head_plus[entry]);
-                target_next[entry] <= (target_seq[entry] == target_completed[entry]);
+                waiter_distance[entry] <= waiter_distance[entry] - 12'(waiter_issue[entry]);
+                target_distance[entry] <= target_distance[entry] - 12'(target_complete[entry]);
+                waiter_at_head[entry] <= (waiter_distance[entry] == 12'(waiter_issue[entry]));
+                waiter_behind_head[entry] <= (waiter_distance[entry] == 12'(waiter_issue[entry]) + 12'd1);
+                target_next[entry] <= (target_distance[entry] == 12'(target_complete[entry]));
             end
         end
     end
