@@ -65,6 +65,8 @@ check-floorplan-fault:
 	grep -q '^FAIL  macro_data_side/g_lane.*1.*u_queue' build/check_floorplan_fault.log
 	! $(FLOORPLAN_ENV) PAE_FLOORPLAN_EDIT=tests/cases/floorplan_scan_enable_cut.tcl openroad -exit -no_init scripts/check_floorplan.tcl > build/check_floorplan_fault.log 2>&1
 	grep -q '^FAIL  scan_enable: 1 scan flops' build/check_floorplan_fault.log
+	! $(FLOORPLAN_ENV) PAE_FLOORPLAN_EDIT=tests/cases/floorplan_sram_register_far.tcl openroad -exit -no_init scripts/check_floorplan.tcl > build/check_floorplan_fault.log 2>&1
+	grep -q '^FAIL  sram_capture/u_tset.u_sram_high.*high_read_register.16' build/check_floorplan_fault.log
 
 # Layout picture, committed in runs/: the final database by default, PICTURE_ODB and PICTURE name others
 PICTURE_ODB ?= $(FLOW_RESULTS)/6_final.odb
@@ -73,3 +75,43 @@ PICTURE ?= runs/routed.png
 picture:
 	PAE_ODB=$(PICTURE_ODB) PAE_BOXES=build/picture_boxes.txt openroad -exit -no_init scripts/layout_boxes.tcl
 	$(PYTHON_EXE) scripts/layout_picture.py build/picture_boxes.txt $(PICTURE) 900
+
+# Routing pictures of one flow variant: detailed-route markers and global-route usage by layer
+ROUTE_VARIANT ?= base
+ROUTE_RUN ?= $(ROUTE_VARIANT)
+ROUTE_PICTURES ?= runs
+ROUTE_DRC ?= build/flow/reports/sky130hd/ullswater_pae/$(ROUTE_VARIANT)/5_route_drc.rpt
+ROUTE_LOG ?= build/flow/logs/sky130hd/ullswater_pae/$(ROUTE_VARIANT)/5_2_route.log
+ROUTE_GRID = build/route_pictures/$(ROUTE_VARIANT)_grid.txt
+.PHONY: route-pictures route-pictures-fault
+route-pictures:
+	mkdir -p build/route_pictures $(ROUTE_PICTURES)
+	PAE_ODB=build/flow/results/sky130hd/ullswater_pae/$(ROUTE_VARIANT)/5_1_grt.odb PAE_GRID=$(ROUTE_GRID) \
+		openroad -exit -no_init -threads 1 scripts/route_grid.tcl > build/route_pictures/$(ROUTE_VARIANT)_grid.log
+	$(PYTHON_EXE) scripts/route_markers.py $(ROUTE_DRC) $(ROUTE_GRID) $(ROUTE_PICTURES)/$(ROUTE_RUN)_markers.png \
+		--label $(ROUTE_RUN) $(if $(ROUTE_LOG),--log $(ROUTE_LOG))
+	$(PYTHON_EXE) scripts/route_usage.py $(ROUTE_GRID) $(ROUTE_PICTURES)/$(ROUTE_RUN)_usage.png --label $(ROUTE_RUN)
+
+# The marker reader on a report line that it can't read
+route-pictures-fault:
+	mkdir -p build/route_pictures
+	! $(PYTHON_EXE) scripts/route_markers.py tests/cases/route_drc_unreadable.rpt /dev/null build/route_pictures/fault.png \
+		> build/route_pictures/fault.log 2>&1
+	grep -q "route_drc_unreadable.rpt:7: can't read" build/route_pictures/fault.log
+
+# SRAM derates, generated from the kit's corner Liberty
+.PHONY: sram-derate check-sram-derate check-sram-derate-fault
+sram-derate:
+	scripts/sram_corner_derate
+
+# The committed file must be what the generator writes now.
+check-sram-derate:
+	@mkdir -p build
+	scripts/sram_corner_derate --output build/sram_derate.tcl
+	cmp build/sram_derate.tcl constraints/sram_derate.tcl
+
+check-sram-derate-fault:
+	@mkdir -p build
+	! scripts/sram_corner_derate --typical tests/cases/liberty_without_cells.lib --output build/sram_derate_fault.tcl 2> build/sram_derate_fault.log
+	grep -q 'no cell sky130_fd_sc_hd__dfxtp_1' build/sram_derate_fault.log
+	test ! -e build/sram_derate_fault.tcl

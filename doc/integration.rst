@@ -88,6 +88,70 @@ Timing budgets
 The constraints of both modes are ``constraints/ullswater_pae.func.sdc``
 and ``constraints/ullswater_pae.shift.sdc``.
 
+Spare cells
+-----------
+
+The block carries spare cells for metal-only changes: 18 groups of 16 cells,
+288 cells in all, or about 1% of its logic cells. Three groups stand beside
+each of six units (the ingress, the four expanders and the merger), close to
+that unit's registers. None is placed in the scheduler, whose routing is the
+most crowded in the block. The groups are created after global placement and
+legalized with the rest of the logic. The flow writes each group's name and
+location to spare_cells.txt in its results folder.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 50
+
+   * - Cell (sky130_fd_sc_hd)
+     - Count
+     - Typical use
+   * - inv_2
+     - 2
+     - inversion, small repairs
+   * - buf_4
+     - 2
+     - rebuffering a long or heavily loaded net
+   * - dlygate4sd3_1
+     - 1
+     - hold repair
+   * - nand2_2, nor2_2
+     - 2 each
+     - logic changes
+   * - a21oi_2, o21ai_2
+     - 1 each
+     - logic changes
+   * - mux2_2
+     - 1
+     - a select, or an enable in front of a register
+   * - xor2_2
+     - 1
+     - a compare or a parity bit
+   * - dfrtp_1
+     - 1
+     - a register with an asynchronous reset
+   * - dfxtp_1
+     - 1
+     - a register without a reset
+   * - conb_1
+     - 1
+     - ties the group's inputs low
+
+Every input in a group, the flops' resets included, is tied to the LO output
+of the group's own tie cell, and every output is left unconnected. Instances
+are named spare_UNIT_N_CELL_K (for example spare_expander2_1_nand2_2_0), and
+the tie net of a group is spare_UNIT_N_low. The gates and tie cells are
+dont_touch, so timing repair leaves them alone, and a change must clear
+dont_touch before it rewires one. The flops are not dont_touch, because the
+clock tree builder reconnects every clock pin.
+
+Each spare flop is clocked by clk_core and is a sink of the core tree,
+balanced like any other register, so a change that uses one needs no new
+clock wire. The spare flops are plain flops and stand on no scan chain. They
+hold a constant in every mode and drive nothing, so ATPG should treat them as
+unused. A change that puts a spare flop to use brings it into the logic
+without a scan path, and its test coverage must be settled with that change.
+
 Hand-off views
 --------------
 

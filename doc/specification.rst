@@ -277,11 +277,18 @@ before the capture half's pointer moves.
 Scoreboard
 ----------
 
-Each of the ``SCOREBOARD_DEPTH`` entries holds a waiter (lane and sequence
-number) and a target (lane and sequence number), 12-bit sequence numbers. The
-ingress makes one entry per cycle. A lane's head descriptor with ``waits``
-set may issue only when no valid entry names it as waiter. An entry is freed
-when its target completes.
+Each of the ``SCOREBOARD_DEPTH`` entries holds a waiter and a target, each
+as a lane and a 12-bit distance, modulo 4096. The waiter's distance is its
+sequence number less its lane's head count, and the target's is its sequence
+number less its lane's completed count. An entry counts each distance down
+as its lane issues or completes, so the lane counts never have to reach
+every entry. The waiter's distance follows the registered ``issue`` and so
+lags the head by a cycle, which keeps the issue decision out of the entries.
+For example, an entry made for lane 2's descriptor 7 while lane 2's head is
+descriptor 5 starts with a waiter distance of 2 and names the head once lane
+2 has issued twice. The ingress makes one entry per cycle. A lane's head
+descriptor with ``waits`` set may issue only when no valid entry names it as
+waiter. An entry is freed when its target completes.
 
 An entry made in the cycle in which its target completes must not miss that
 completion. The ingress classifies against completed counts that include the
@@ -472,15 +479,30 @@ and a macro grid that joins each SRAM's met4 supply pins to met5. The
 block's supply pins are the met5 straps at the west and east edges. Signals
 route on met1 to met4.
 
+The grid is sized from the IR-drop budget of 3% per rail (54 mV at 1.8 V),
+of which the block keeps at most half, because the chip's grid adds its own
+drop. The met5 straps (1.6 um every 27.2 um) carry the current across the
+block from its edges. Each met1-to-met4 via stack blocks four met2 tracks
+and two met3 tracks where it stands, so the met4 straps (1.6 um) stand
+108.56 um apart, four times the kit's sample pitch, with stacks two cuts
+wide. A rail then carries its current at most 54 um to a stack. Even at
+1 uA per um of rail, more than the logic draws (about 60 mW over some
+500,000 um of rail in the band), the rail's 0.26 ohm per um adds only
+0.4 mV midway between two stacks, so the strap pitch could be wider
+still for drop alone. It stays at 108.56 um so that every met5 strap meets
+a met4 strap at least every 109 um.
+
 Scoreboard size
 ---------------
 
 ``SCOREBOARD_DEPTH`` bounds the number of outstanding cross-lane
-dependencies, not throughput. It is accepted from 16 to 48, planned at 32,
-and set at the first full synthesis to bring the block nearest 35,000
-cells. That synthesis gave 24,716 cells at a depth of 32, and each entry
-costs about 215 cells, so even 48 cannot reach 35,000. The depth is 48, and
-the block synthesizes to 28,727 cells (run P3 in the run records). The
-plan's per-unit estimates for the configuration, lane queues, timing-set
-table, merger and expanders were above what their function needs, and no
-logic is added to reach a size.
+dependencies, not throughput. It is accepted from 16 to 48. The first plan
+set it at 32 and sized the block at about 35,000 cells, with the depth to
+be chosen at the first full synthesis to come nearest that figure. That
+synthesis gave 24,716 cells at a depth of 32, and each entry costs about
+215 cells, so even 48 cannot reach 35,000: the plan's per-unit estimates
+for the configuration, lane queues, timing-set table, merger and expanders
+were above what their function needs. The depth is therefore 48, the
+largest accepted value, with every unit at full size, and the planned size
+is corrected to about 29,000 cells (28,727 synthesized in run P3). No logic
+is added to reach a size.

@@ -63,8 +63,10 @@ export PLACE_DENSITY = 0.50
 export GPL_ROUTABILITY_DRIVEN = 0
 export GPL_TIMING_DRIVEN = 1
 export BUFFER_PORTS_ARGS = -buffer_cell sky130_fd_sc_hd__buf_4
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
-export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/tie_padding.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place_post.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/cell_padding.tcl
+# Free sites on each side of every scheduler cell, in every legalisation
+export PAE_SCHEDULER_PADDING = 1
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_post.tcl
 
 # Clock tree and repair
@@ -81,9 +83,8 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_pre.tcl
 # access. With 0.6 on met1 the scheduler's block overflowed (run R2 in runs/).
 export PAE_LAYER_ADJUSTMENT = 0.45 0.35 0.1 0.1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_post.tcl
-# Antennas are repaired once after global routing, with a margin, in route_post.tcl.
+# Antennas are repaired after global routing with a margin, in route_post.tcl, and again after detailed
+# routing, where each round reroutes the nets that it touched.
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
-export SKIP_ANTENNA_REPAIR_POST_DRT = 1
-# The detailed router does not converge in the scheduler's block (run R2 in runs/), so it stops after three
-# passes and the database goes on to the GDS with its violations listed.
-export DETAILED_ROUTE_END_ITERATION = 2
+export SKIP_ANTENNA_REPAIR_POST_DRT = 0
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3

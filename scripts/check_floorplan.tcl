@@ -228,6 +228,133 @@ foreach inst [$block getInsts] {
 }
 judge [expr {$unplaced_cells == 0}] placed "$unplaced_cells instances not placed"
 
+# SRAM interface registers
+# Distance is Manhattan, from the register's own D or Q pin to the SRAM pin that it captures or launches. A launch
+# register is held to the limit only when it feeds nothing but this SRAM, because one that other logic or another
+# SRAM shares cannot sit beside the pin.
+set sram_register_limit 100.0
+
+proc is_register {inst} {
+    return [regexp {__(s|se|e)?df[a-z]+_[0-9]+$} [[$inst getMaster] getName]]
+}
+
+proc is_buffer {inst} {
+    return [regexp {__(clk)?(buf|inv)_} [[$inst getMaster] getName]]
+}
+
+# Register Q that drives an SRAM input, directly or through buffers and inverters
+proc launch_pin {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+        set driver NULL
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+            }
+        }
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        if {[is_register $inst]} {
+            return $driver
+        }
+        if {![is_buffer $inst]} break
+        set net [[$inst findITerm A] getNet]
+    }
+    return NULL
+}
+
+# Loads past buffers and inverters: register D pins, SRAM pins and other logic, scan inputs left out
+proc loads_past_buffers {net} {
+    set found {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        if {[llength [$net getBTerms]]} {
+            dict lappend found other port
+        }
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal]} continue
+            set inst [$load getInst]
+            set pin [[$load getMTerm] getName]
+            if {[[$inst getMaster] isBlock]} {
+                dict lappend found sram $inst
+            } elseif {[is_register $inst] && $pin eq "D"} {
+                dict lappend found register $load
+            } elseif {[is_buffer $inst]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend nets [$output getNet]
+                    }
+                }
+            } elseif {$pin ne "SCD"} {
+                dict lappend found other $load
+            }
+        }
+    }
+    return $found
+}
+
+proc pin_distance {a b} {
+    set box_a [$a getBBox]
+    set box_b [$b getBBox]
+    return [um [expr {abs(([$box_a xMin] + [$box_a xMax]) / 2 - ([$box_b xMin] + [$box_b xMax]) / 2) \
+        + abs(([$box_a yMin] + [$box_a yMax]) / 2 - ([$box_b yMin] + [$box_b yMax]) / 2)}]]
+}
+
+proc note_worst {variable distance register pin} {
+    upvar $variable worst
+    if {$distance > [lindex $worst 0]} {
+        set worst [list $distance "[string map {\\ ""} [[$register getInst] getName]] to $pin"]
+    }
+}
+
+foreach inst $macros {
+    set bits 0
+    set captured 0
+    set held 0
+    set shared 0
+    set capture_worst {0.0 none}
+    set held_worst {0.0 none}
+    set shared_worst {0.0 none}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] eq "NULL"} continue
+        set pin [[$iterm getMTerm] getName]
+        if {[string match dout0* $pin]} {
+            incr bits
+            set loads [loads_past_buffers [$iterm getNet]]
+            set registers {}
+            if {[dict exists $loads register]} {
+                set registers [dict get $loads register]
+                incr captured
+            }
+            foreach register $registers {
+                note_worst capture_worst [pin_distance $register $iterm] $register $pin
+            }
+        } elseif {[regexp {^(addr0|din0|wmask0|csb0|web0)} $pin]} {
+            set register [launch_pin $iterm]
+            if {$register eq "NULL"} continue
+            set loads [loads_past_buffers [$register getNet]]
+            set srams [lsort -unique [dict get $loads sram]]
+            if {[dict exists $loads other] || [dict exists $loads register] || [llength $srams] > 1} {
+                incr shared
+                note_worst shared_worst [pin_distance $register $iterm] $register $pin
+            } else {
+                incr held
+                note_worst held_worst [pin_distance $register $iterm] $register $pin
+            }
+        }
+    }
+    set name [$inst getName]
+    lassign $capture_worst distance where
+    judge [expr {$bits > 0 && $captured == $bits && $distance <= $sram_register_limit}] sram_capture/$name \
+        [format "%d of %d dout0 bits captured by a register, worst %.1f um (%s), limit %.0f um" $captured $bits $distance $where $sram_register_limit]
+    lassign $held_worst distance where
+    judge [expr {$distance <= $sram_register_limit}] sram_launch/$name \
+        [format "%d inputs from registers that serve this SRAM alone, worst %.1f um (%s), limit %.0f um, and %d from shared registers, worst %.1f um, not held" \
+            $held $distance $where $sram_register_limit $shared [lindex $shared_worst 0]]
+}
+
 # Routing layers in the flow's settings
 set config [open $::env(PAE_FLOW_CONFIG)]
 set settings [read $config]

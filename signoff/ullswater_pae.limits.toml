@@ -94,3 +94,9 @@ max = 9
 [[goal]]
 figure = "bench_max_ready_resume_cycles"
 max = 7
+
+# Outline at the frozen RTL: the 1.5:1 die that 46% starting utilization gives (2497.8 x 1672.8 um, 4.178e6 um2),
+# with room for row and site rounding only. A larger die does not buy routing room here.
+[[goal]]
+figure = "die_area_um2"
+max = 4190000

@@ -139,6 +139,78 @@ foreach pin $port_pins {
 }
 estimate_parasitics -placement
 
+# Early branches
+# The tree builder balances each branch to its own estimate, and after routing lane 3's expander arrived
+# 0.74 ns before the scheduler at ss (run S1), where placement estimates had shown 0.55 ns. The earliest are
+# the branches behind clock gates. A driver of register clock pins (leaf buffer or clock gate) whose earliest
+# register lies more than the target before the latest register gets a buffer ahead of it, one a round, unless
+# its latest register would pass the latest or a port register that it drives would leave the window. The
+# target leaves 0.3 ns for routed wires.
+set skew_target 0.3
+set port_iterms {}
+foreach pin $port_pins {
+    dict set port_iterms [[sta::sta_to_db_pin $pin] getName] 1
+}
+for {set round 0} {$round < 6} {incr round} {
+    sta::worst_slack_cmd max
+    set arrivals {}
+    foreach pin $core_pins {
+        if {![regexp {__s?e?df[a-z]+_[0-9]+$} [get_property [get_cells -of_objects $pin] ref_name]]} continue
+        set latency [pin_latency $pin clk_core]
+        if {$latency ne ""} {
+            dict set arrivals [[sta::sta_to_db_pin $pin] getName] $latency
+        }
+    }
+    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+
+    # Earliest register, and latest port register, behind each driver of register clock pins
+    set earliest {}
+    set latest_port {}
+    set latest_sink {}
+    dict for {key latency} $arrivals {
+        set iterm [$block findITerm $key]
+        foreach candidate [[$iterm getNet] getITerms] {
+            if {[$candidate isOutputSignal] || [[$candidate getMTerm] getIoType] eq "OUTPUT"} {
+                set driver [[$candidate getInst] getName]
+            }
+        }
+        if {![dict exists $earliest $driver] || $latency < [dict get $earliest $driver]} {
+            dict set earliest $driver $latency
+        }
+        if {[dict exists $port_iterms $key] && (![dict exists $latest_port $driver] || $latency > [dict get $latest_port $driver])} {
+            dict set latest_port $driver $latency
+        }
+        if {![dict exists $latest_sink $driver] || $latency > [dict get $latest_sink $driver]} {
+            dict set latest_sink $driver $latency
+        }
+    }
+
+    set lifted 0
+    dict for {driver_name latency} $earliest {
+        if {$latency > $latest - $skew_target - 0.05} continue
+        if {[dict exists $latest_port $driver_name] && [dict get $latest_port $driver_name] > $insertion_high - 0.2} continue
+        if {[dict get $latest_sink $driver_name] > $latest - 0.2} continue
+        set driver [$block findInst $driver_name]
+        set input [$driver findITerm A]
+        if {$input eq "NULL"} {
+            set input [$driver findITerm CLK]
+        }
+        if {$input eq "NULL"} continue
+        set box [$driver getBBox]
+        set output [add_cell sky130_fd_sc_hd__clkbuf_2 ${driver_name}_early_$round [$input getNet] [$box xMin] [$box yMin]]
+        $input disconnect
+        $input connect $output
+        incr lifted
+    }
+    estimate_parasitics -placement
+    utl::info FLW 824 [format "Early branches, round %d: latest register %.3f ns, %d drivers lifted" $round $latest $lifted]
+    if {$lifted == 0} break
+}
+set core_values [latencies $core_pins clk_core]
+set core_mean [mean $core_values]
+utl::info FLW 825 [format "All core registers %.3f to %.3f ns after the early branches" \
+    [tcl::mathfunc::min {*}$core_values] [tcl::mathfunc::max {*}$core_values]]
+
 # Test branch to the lane muxes
 # In test mode every lane register takes clk_core through its mux and the lane tree. The branch starts at the
 # root, crosses the capture strip in hops of up to 600 um, and ends in delay cells at the mux, as many as keep
@@ -198,7 +270,7 @@ source $::env(PAE_FLOW_SDC)
 
 # Timing repair
 repair_timing_helper
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+source [file join [file dirname [info script]] cell_padding.tcl]
 detailed_placement
 check_placement -verbose
 global_connect
