@@ -145,9 +145,11 @@ are taken from the simulated time at the end of the run.
        (directly or behind a SHIFT), WAITs ready at their first poll followed
        by a never-ready WAIT with a limit of 1 to 15 and another with 30, and
        ready instants in each of the last 6 cycles of the limit with nothing,
-       a WAIT or a SHIFT queued behind.
-     - 4,670
-     - 0.25 s
+       a WAIT or a SHIFT queued behind. Last, on every lane at ratio 19,
+       WAITs ended by a ready on the strobe phase, with a SHIFT queued and
+       with nothing queued.
+     - 4,870
+     - 0.32 s
    * - ``lanes``
      - Ratios 2, 3, 7 and 13 with offsets from 1 to 9 cycles, then the
        offsets reversed and strobes on the falling phase. 88 WAITs, each
@@ -186,9 +188,11 @@ are taken from the simulated time at the end of the run.
        previous descriptor. Sent VOIDs that wait for a dependency and for a
        rule. Last, on every idle lane, a plain beat (5 cycles) and beats with
        ``dep_valid`` set on a completed, an own-lane and a forward target
-       (6 cycles).
-     - 25,300
-     - 0.76 s
+       (6 cycles). Then, on every lane, a plain SHIFT and a dependent SHIFT
+       sent behind 48 waiters that fill the scoreboard, to a lane whose queue
+       is busy.
+     - 27,100
+     - 0.99 s
    * - ``ordering``
      - Ordering rules under traffic (one, three and all pairs, own-lane bits
        ignored), rule changes and their drains, rules with dependencies that
@@ -326,16 +330,20 @@ again whenever ``pae_capture`` or ``pae_deskew`` changes.
 Mutants
 -------
 
-These results are from the signoff run ``build/signoff/tb6-mutants``
-(``--only coverage,mutants -j 4``) on the working tree after commit ec355e4,
-the same tree as the bench run under Runs. The coverage check took 55 s and
-reached 99.6% of the RTL's lines (684 of 687) and 96.5% of its branches (277
-of 287), with the same gaps as before. The mutant check took 275 s with four
-threads, and every run passed again from an all-ones start without a mutant.
-The draw and every verdict are the same as in the run on commit 6ba7333,
-because the RTL has not changed. Only the first run to catch a mutant can
-move, and with the longer ``config`` it now catches mutants 27 and 94 (lane
-1's poll cut short by the next descriptor) first, and ``lanes`` catches mutant 22 first.
+These results are from ``signoff run --only mutants -j 4`` on the RTL of
+commit 223b431 with the stimulus of the commit that added the last sections
+of ``deps`` and ``handshake``. The check took 229 s with four threads, and every run passed
+again from an all-ones start without a mutant. On the same tree the bench
+check passed all eleven runs in 32 s with its build,
+and the coverage check (43 s) reached 99.6% of the
+RTL's lines (679 of 682) and 96.5% of its branches (277 of 287).
+
+Commit 223b431 rewrote the scoreboard's entries, and the draw moved with the
+rewritten expressions, so the numbers below are not those of earlier runs. On
+that RTL, before the last sections of ``deps`` and ``handshake`` were added,
+the same check caught 27 of 30 and 17 of
+20. The two sections catch mutants 32 and 109, and lengthen ``deps`` to 27,100
+cycles (0.99 s) and ``handshake`` to 4,870 (0.32 s).
 
 .. list-table::
    :header-rows: 1
@@ -350,16 +358,43 @@ move, and with the longer ``config`` it now catches mutants 27 and 94 (lane
      - 85%
      - 2 proved equivalent, 1 set aside
    * - control logic
-     - 19 of 20 (95%)
+     - 18 of 20 (90%)
      - 70%
      -
 
-Signoff also set aside 6 mutants without proof and drew others in their place,
-because each changed only a RAM's idle pins, unused reads or word order, or
-scan mode. A lane whose straight path into an empty head buffer is disabled
-reaches the port 2 cycles late, which the exact head-to-vector figure catches
-(mutants 91 and 93, lanes 0 and 3, first caught by ``extremes``). The three
-survivors change nothing that a legal input can show at the ports.
+Signoff also set aside 6 mutants without proof and drew others in their
+place, because each changed only a RAM's idle pins, unused reads or word
+order, or scan mode.
+
+Mutant 32 clears the hold flag of lane 1's second write register in the
+ingress. A word that moves up from that register then goes to its queue before
+its scoreboard entries are made. The interface document makes a beat that
+needs more entries than are free wait in the ingress (Ordering rules), and its
+descriptor must still not start before its target's last vector (Lane beat).
+The last section of ``deps`` fills all 48 entries with waiters on a 320-cycle
+HOLD of another lane. It then sends a plain SHIFT and a SHIFT that depends on
+that HOLD to a lane whose queue is busy behind a HOLD, so that the plain one
+waits a cycle for the queue's port and the dependent one lands in the second
+register. With the mutant, lane 1's dependent SHIFT starts at cycle 25,894,
+right behind the plain one and 201 cycles earlier than without the mutant,
+while its target is still running, and the run fails with ``vector
+mismatch``. The section runs on every lane. Scratch copies of the RTL with
+the flag of any one lane's second register held at 0 fail ``deps`` in the
+same way.
+
+Mutant 109 takes ``wait_done`` out of the cut of a poll in lane 2's expander.
+A WAIT that a ready ends on the strobe phase, with nothing issued behind it,
+then shows its strobe in its last cycle, where the interface document
+(Handshake waits) wants none. ``handshake`` had this case on lane 0 only. Its
+last section runs it on every lane at ratio 19, where the last cycle (ready
+instant + 5, so strobe + 19) is the strobe phase of the next poll, once with a
+SHIFT queued behind and once with nothing queued. Only the second shows the
+mutant, because a queued SHIFT issues in that cycle and cuts the poll by
+itself. With the mutant, lane 2 shows the strobe at cycle 4,739 and the run
+fails.
+
+Four survivors remain. None of them changes anything that a legal input can
+show at the ports.
 
 .. list-table::
    :header-rows: 1
@@ -378,12 +413,33 @@ survivors change nothing that a legal input can show at the ports.
      - Lane 1's clock mux has its test-clock input stuck at 0.
      - That input is selected only with ``test_mode`` at 1. Function in test
        mode is not specified, and scan shift is the scan simulation's job.
+   * - 96
+     - Bit 10 of the waiter distance of scoreboard entry 32 is stuck at 0.
+     - A valid entry's waiter and every descriptor between it and its lane's
+       head are accepted and not yet issued, so not completed. A sender has
+       at most 512 descriptors of a lane outstanding (interface document,
+       Descriptor word), so the waiter is at most 511 places behind the
+       head, and the distance, which lags the head by one issue, is at most
+       512. Bit 10 is therefore 0 in every valid entry. A sender that
+       overdraws its credits gets no further, because the lane's queue and
+       its two write registers hold fewer than 520 descriptors. The
+       interface document leaves that sender's outcome undefined, so no test
+       is written for it. Signoff's proof, which starts from zeros, does not
+       decide this mutant, since the bound rests on hundreds of cycles of
+       history.
    * - 99
-     - Lane 3's head is taken as waiting (``waits`` flag 1) in the blocking
-       test.
-     - A valid scoreboard entry names only a descriptor for which the ingress
-       made it, and that descriptor carries the ``waits`` flag, so forcing
-       the flag changes nothing.
+     - Lane 3's head is taken as carrying the ``waits`` flag in the issue
+       decision.
+     - The issue differs only when lane 3's head is valid, a valid entry
+       names it as waiter, and its bit 29 is 0. The ingress loads a beat's
+       entries from the same two terms (its dependency and its rules) from
+       which it sets bit 29 of the word that it queues, replacing the
+       sender's bit, and a pending entry can only be dropped after that. A
+       waiter distance names exactly the head descriptor, so an entry never
+       names a head without the flag, for any input. A scratch copy of the
+       scheduler that counts such cycles found 61,980 lane
+       cycles with a blocked head over the eleven runs, every one with the
+       flag set.
 
 The bench's own bounds
 ----------------------

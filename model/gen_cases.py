@@ -474,6 +474,18 @@ def case_handshake():
                 case.quiet(2)
         case.quiet(4)
     case.quiet(10)
+
+    # A ready that ends a wait on the strobe phase of a later poll (ratio 19), on every lane, with
+    # a SHIFT queued behind and with nothing queued. The cut poll shows no strobe either way.
+    for lane, (protocol, ratio, pin) in enumerate(setups):
+        case.config(lane, protocol, 19, 3000)
+        case.wait(lane, pm.WAIT_LEVEL, pin, 1, (pm.DEVICE_FROM_POLL, 1))
+        case.shift(lane, 0x1357, 1, 1)
+        case.wait(lane, pm.WAIT_LEVEL, pin, 1, (pm.DEVICE_FROM_POLL, 0))
+    case.quiet(2)
+    for lane, (protocol, ratio, pin) in enumerate(setups):
+        case.wait(lane, pm.WAIT_LEVEL, pin, 1, (pm.DEVICE_FROM_POLL, 2))
+    case.quiet(10)
     return case
 
 
@@ -843,6 +855,24 @@ def case_deps():
         case.shift(lane, 0x0630 | lane, 1, 0, dep=(other, case.seq(other) + 3))
         case.shift(lane, 0x0640 | lane, 1, 0)
     case.quiet(4)
+
+    # A beat that waits in the ingress for free entries right behind a plain beat of its lane that
+    # waits a cycle for the queue's port. Lane W runs a HOLD with four beats queued behind it, so
+    # each write to its queue meets a read. 48 waiters of lane W+2 on a HOLD of lane W+1 fill the
+    # scoreboard, then lane W gets a plain SHIFT and a SHIFT that depends on that HOLD. The second
+    # one must not start before the HOLD ends, long after lane W has run dry.
+    for lane in range(4):
+        target_lane, background = (lane + 1) % 4, (lane + 2) % 4
+        case.hold(lane, 120)
+        for _ in range(4):
+            case.hold(lane, 0)
+        target = case.seq(target_lane)
+        case.hold(target_lane, 320)
+        for _ in range(48):
+            case.shift(background, rng.getrandbits(16) & 0x7FFF, 0, 0, dep=(target_lane, target))
+        case.shift(lane, 0x0A50 | lane, 1, 0)
+        case.shift(lane, 0x0A60 | lane, 1, 0, dep=(target_lane, target))
+        case.quiet(4)
     return case
 
 
