@@ -6,9 +6,9 @@ CHECK_LISTING ?=
 CHECK_ENV := PAE_CHECK_ODB=$(CHECK_ODB) $(if $(CHECK_LISTING),PAE_CHECK_LISTING=$(CHECK_LISTING))
 CHECK_OPENROAD := openroad -exit -no_init
 
-.PHONY: checks scan-sim xcheck gray-report clock-report port-timing check-faults
+.PHONY: checks scan-sim xcheck gray-report clock-report port-timing risk-report check-faults
 
-checks: scan-sim xcheck gray-report clock-report port-timing
+checks: scan-sim xcheck gray-report clock-report port-timing risk-report
 
 scan-sim:
 	$(CHECK_ENV) scripts/scan_shift_sim
@@ -24,6 +24,10 @@ clock-report:
 
 port-timing:
 	$(CHECK_ENV) $(CHECK_OPENROAD) scripts/port_timing.tcl
+
+# Figures of the known risks at ss, tt and ff, for the sign-off analysis
+risk-report:
+	$(CHECK_ENV) $(CHECK_OPENROAD) scripts/risk_report.tcl
 
 # Each check on its deliberate bad input must fail, and with the item that the input breaks.
 # The clock report can show its fault only on a database with a clock tree.
@@ -52,5 +56,6 @@ check-faults:
 	fault gray_bit_detour '^FAIL  lane 2 write pointer, ss_100C_1v60 .*spread over' $(CHECK_OPENROAD) scripts/gray_report.tcl; \
 	fault clock_late_capture_register '^FAIL  rclk1, capture registers ' $(CHECK_OPENROAD) scripts/clock_report.tcl; \
 	fault port_slow_vector_bit '^FAIL  vector outputs ' $(CHECK_OPENROAD) scripts/port_timing.tcl; \
+	fault risk_tset_read_cut '^MISSING  timing-set read: u_tset.u_sram_low.u_macro/dout0.7. reaches no register' env PAE_RISK_CORNERS=ss_100C_1v60 $(CHECK_OPENROAD) scripts/risk_report.tcl; \
 	echo "check_faults: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]

@@ -4,6 +4,7 @@ set results_dir build/flow/results/sky130hd/ullswater_pae/base
 set liberty_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 set corner_libs {
     ss_100C_1v60 sky130_fd_sc_hd__ss_100C_1v60.lib
+    tt_025C_1v80 sky130_fd_sc_hd__tt_025C_1v80.lib
     ff_n40C_1v95 sky130_fd_sc_hd__ff_n40C_1v95.lib
 }
 
@@ -125,6 +126,8 @@ proc load_timing {corner mode} {
             append parasitics ", because the routed database has no SPEF beside it"
         }
     }
+    # The SRAM derates follow the corner's role, as in the sign-off timer.
+    set ::SIGNOFF_ROLE [dict get {ss_100C_1v60 slow tt_025C_1v80 typical ff_n40C_1v95 fast} $corner]
     read_sdc constraints/ullswater_pae.$mode.sdc
     if {$tree} {
         set_propagated_clock [all_clocks]
@@ -145,6 +148,45 @@ proc load_timing {corner mode} {
 
 proc ns {seconds} {
     return [sta::time_sta_ui $seconds]
+}
+
+# Clock latency of a register clock pin, midway between early and late, as for the port budgets
+proc pin_latency {pin clock} {
+    set vertex [lindex [$pin vertices] 0]
+    set times {}
+    foreach side {min max} {
+        set paths [$vertex path_iterator rise $side]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            if {[regexp "^\\S+ \\S+ \\S+ $clock \\^ \\(clock prop\\)" [$path tag]]} {
+                lappend times [ns [$path arrival]]
+            }
+        }
+        $paths finish
+    }
+    if {![llength $times]} {
+        return ""
+    }
+    return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}]
+}
+
+proc is_flop {cell} {
+    return [regexp {__(s?e?df[a-z]+)_[0-9]+$} [get_property $cell ref_name]]
+}
+
+# Latency of every flop on a clock, by cell name; SRAMs, clock gates and latches are left out
+proc register_latencies {clock} {
+    sta::worst_slack_cmd max
+    set latencies {}
+    foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+        set cell [get_cells -of_objects $pin]
+        if {![is_flop $cell]} continue
+        set latency [pin_latency $pin $clock]
+        if {$latency ne ""} {
+            dict set latencies [get_full_name $cell] $latency
+        }
+    }
+    return $latencies
 }
 
 # Sessions: the script runs itself once for each session, in its own openroad, and reads back its rows.
