@@ -66,6 +66,32 @@ set port_pins [get_pins -of_objects [concat \
     -filter "is_clock"]
 set core_pins [all_registers -clock clk_core -clock_pins -edge_triggered]
 
+# Single-load clock buffers
+# Where the tree builder splits the SRAMs' tree from the registers' tree, it puts a buffer with a single load
+# (clkbuf_regs_0_clk_core) ahead of the register tree. It adds 0.375 ns at ss to every register, more than the
+# window leaves, so the register tree is fed from the root's net directly and the root delay below sets the
+# insertion.
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_regs_* [$inst getName]]} continue
+    set input_net [[$inst findITerm A] getNet]
+    set output_net [[$inst findITerm X] getNet]
+    set loads {}
+    foreach iterm [$output_net getITerms] {
+        if {[$iterm isInputSignal] || [[$iterm getMTerm] getIoType] eq "INPUT"} {
+            lappend loads $iterm
+        }
+    }
+    if {[llength $loads] != 1} continue
+    set load [lindex $loads 0]
+    set name [$inst getName]
+    $load disconnect
+    $load connect $input_net
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output_net
+    utl::info FLW 827 "Removed $name, which drove only [[$load getInst] getName]"
+}
+estimate_parasitics -placement
+
 # Root delay
 # The tree is measured as built, and delay cells ahead of the root buffer lift the port registers into the window.
 set root [$block findInst clk_core_root]
@@ -105,8 +131,9 @@ utl::info FLW 821 [format "Port registers %.3f to %.3f ns after %d root delay ce
     [tcl::mathfunc::min {*}$core_values] [tcl::mathfunc::max {*}$core_values]]
 
 # Late port registers
-# A port register that arrives after the window moves to the nearest leaf buffer of the register tree that
-# drives early enough.
+# A port register that arrives after the window moves to the nearest leaf buffer within 400 um whose output
+# lies early in the window. The macro tree's leaves, at about 2.4 ns, are too early. Port registers that placement leaves inside the scheduler's block see
+# its late leaves first (3.53 ns at u_ingress.cpl_fail[3] before this search went past the ten nearest).
 set leaves {}
 foreach inst [$block getInsts] {
     if {[string match clkbuf_leaf_* [$inst getName]]} {
@@ -114,27 +141,39 @@ foreach inst [$block getInsts] {
     }
 }
 sta::worst_slack_cmd max
+set leaf_latencies {}
+foreach leaf $leaves {
+    dict set leaf_latencies [$leaf getName] [pin_latency [get_pins [$leaf getName]/X] clk_core]
+}
 foreach pin $port_pins {
     set latency [pin_latency $pin clk_core]
-    if {$latency eq "" || $latency <= $insertion_high + 0.03} continue
+    if {$latency eq "" || $latency <= $insertion_high} continue
     set iterm [sta::sta_to_db_pin $pin]
     set flop [$iterm getInst]
     set flop_box [$flop getBBox]
     set ranked {}
     foreach leaf $leaves {
         set box [$leaf getBBox]
-        lappend ranked [list [expr {abs([$box xMin] - [$flop_box xMin]) + abs([$box yMin] - [$flop_box yMin])}] $leaf]
+        set distance [expr {abs([$box xMin] - [$flop_box xMin]) + abs([$box yMin] - [$flop_box yMin])}]
+        if {$distance <= 400 * $dbu} {
+            lappend ranked [list $distance $leaf]
+        }
     }
-    foreach entry [lrange [lsort -integer -index 0 $ranked] 0 9] {
+    set moved 0
+    foreach entry [lsort -integer -index 0 $ranked] {
         set leaf [lindex $entry 1]
+        set leaf_latency [dict get $leaf_latencies [$leaf getName]]
+        if {$leaf_latency eq "" || $leaf_latency < $insertion_low || $leaf_latency > $insertion_high - 0.2} continue
         set leaf_net [[$leaf findITerm X] getNet]
-        set leaf_latency [pin_latency [get_pins [$leaf getName]/X] clk_core]
-        if {$leaf_latency eq "" || $leaf_latency > $insertion_high - 0.15} continue
         $iterm disconnect
         $iterm connect $leaf_net
-        utl::info FLW 823 [format "%s moved from %.3f ns to the leaf %s at %.3f ns" \
-            [$flop getName] $latency [$leaf_net getName] $leaf_latency]
+        utl::info FLW 823 [format "%s moved from %.3f ns to the leaf %s at %.3f ns, %.0f um away" \
+            [$flop getName] $latency [$leaf_net getName] $leaf_latency [expr {[lindex $entry 0] / double($dbu)}]]
+        set moved 1
         break
+    }
+    if {!$moved} {
+        utl::warn FLW 826 [format "%s at %.3f ns has no leaf early enough within 400 um" [$flop getName] $latency]
     }
 }
 estimate_parasitics -placement
