@@ -9,6 +9,7 @@ FLOW_RESULTS := build/flow/results/sky130hd/ullswater_pae/base
 all: place
 
 include flow/flow.mk
+include flow/eco.mk
 include flow/handoff.mk
 -include model/model.mk
 

@@ -1,0 +1,59 @@
+# ECO rounds on a routed database, written as a flow variant of their own
+
+ECO_SOURCE ?= base
+ECO_VARIANT ?= eco
+# Each round is flow/scripts/eco_NAME.tcl, which reads PAE_ECO_INPUT and writes PAE_ECO_OUTPUT. They run in
+# this order on the source's 6_final.odb.
+ECO_ROUNDS ?= hold
+ECO_PARASITICS ?= $(FLOW_ROOT)/build/signoff/ullswater_pae/parasitics
+ECO_MODES ?= func shift
+# Delay cells for hold endpoints that repair_timing leaves, smallest delay first
+ECO_DELAY_CELLS ?= sky130_fd_sc_hd__dlygate4sd1_1 sky130_fd_sc_hd__dlygate4sd2_1 sky130_fd_sc_hd__dlygate4sd3_1
+# Passes of detailed routing in each round; empty keeps the flow's DETAILED_ROUTE_END_ITERATION
+ECO_DROUTE_END_ITERATION ?=
+
+ECO_SOURCE_RESULTS := $(FLOW_WORK)/results/sky130hd/ullswater_pae/$(ECO_SOURCE)
+ECO_RESULTS := $(FLOW_WORK)/results/sky130hd/ullswater_pae/$(ECO_VARIANT)
+ECO_REPORTS := $(FLOW_WORK)/reports/sky130hd/ullswater_pae/$(ECO_VARIANT)
+ECO_MAKE := $(FLOW_MAKE) FLOW_VARIANT=$(ECO_VARIANT)
+ECO_MODE_FILES := $(foreach mode,$(ECO_MODES),$(mode) $(FLOW_ROOT)/constraints/ullswater_pae.$(mode).sdc)
+ECO_STEPS := $(ECO_SOURCE_RESULTS)/6_final.odb $(foreach round,$(ECO_ROUNDS),$(ECO_RESULTS)/6_0_eco_$(round).odb)
+
+.PHONY: eco eco-report
+
+# The base flow is brought up to date first, and the rounds rerun only when its database is newer.
+ifeq ($(ECO_SOURCE),base)
+$(ECO_SOURCE_RESULTS)/6_final.odb: | final
+endif
+
+# Rounds: $(1) input database, $(2) round name
+define eco_round
+$(ECO_RESULTS)/6_0_eco_$(2).odb: $(1) $(FLOW_ROOT)/flow/scripts/eco_$(2).tcl $(filter %.sdc,$(ECO_MODE_FILES))
+	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
+	rm -f $$@
+	PAE_ECO_INPUT=$(1) PAE_ECO_OUTPUT=$$@ PAE_ECO_WORK=$(ECO_RESULTS)/eco_$(2) \
+	PAE_ECO_REPORT=$(ECO_REPORTS)/6_0_eco_$(2).rpt PAE_ECO_PARASITICS=$(ECO_PARASITICS) \
+	PAE_ECO_MODES="$(ECO_MODE_FILES)" PAE_ECO_DELAY_CELLS="$(ECO_DELAY_CELLS)" \
+	PAE_ECO_DROUTE_END_ITERATION=$(ECO_DROUTE_END_ITERATION) \
+	$(ECO_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco_$(2).tcl RUN_LOG_NAME_STEM=6_0_eco_$(2)
+	test -f $$@
+endef
+$(foreach index,$(shell seq $(words $(ECO_ROUNDS))),$(eval $(call eco_round,$(word $(index),$(ECO_STEPS)),$(word $(index),$(ECO_ROUNDS)))))
+
+# Final report, netlist, SPEF and GDS of the variant, by the flow's own steps
+# The rounds only add or resize cells, so every object that the source's flow SDC names is still there.
+$(ECO_RESULTS)/6_1_fill.odb: $(lastword $(ECO_STEPS))
+	cp $< $@
+	cp $(ECO_SOURCE_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(ECO_SOURCE_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
+	$(ECO_MAKE) do-6_report
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
+	$(ECO_MAKE) do-gds
+
+eco: $(ECO_RESULTS)/6_final.gds
+
+eco-report: $(ECO_RESULTS)/6_1_fill.odb
+	cat $(foreach round,$(ECO_ROUNDS),$(ECO_REPORTS)/6_0_eco_$(round).rpt)
