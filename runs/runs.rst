@@ -165,6 +165,34 @@ stage reached.
      - 0
      - 4,017 (sign-off drc)
      - the R4 database again, same checksum
+   * - V1
+     - R4's placement (efdce62), met4 straps every 108.56 um, scheduler
+       cells padded
+     - router stopped after three passes
+     - +0.040 (global route)
+     - n/a
+     - +0.05 margin met
+     - 0
+     - 12,052 (router)
+     - R4's cells
+   * - V2
+     - 223b431, distance-counting scoreboard, from synthesis
+     - router's first pass, then stopped
+     - see V3
+     - n/a
+     - n/a
+     - 0
+     - 16,978 (router, first pass)
+     - 28,693 cells, 265,000 um2 synthesized
+   * - V3
+     - V2's placement, clock tree without the single-load buffer
+     - clock tree
+     - +0.917 (tree step)
+     - 0
+     - +0.050
+     - not run
+     - not run
+     - as V2
 
 CI1 is the continuous-integration script run on a clean clone of commit
 46c0b0b with an empty home folder: lock, design, bench and mutants in 213 s
@@ -177,14 +205,21 @@ floorplan checks after, every step passed (14 of 14). CI3 ran it on commit
 f3dd35d, with the new scan stitching and clock scripts: 14 of 14 passed.
 CI4 ran it on commit 2bf706a, beside a clean ``make signoff``: function
 272 s, placement 1067 s beside it, early checks 144 s, floorplan checks
-73 s, 14 of 14 passed in 25 minutes.
+73 s, 14 of 14 passed in 25 minutes. CI5 ran it on commit 8f9efb2, with the closure flow's
+placement (SRAM registers, spare cells, padding): function 239 s,
+placement 807 s beside it, early checks 142 s, floorplan checks 34 s,
+14 of 14 passed.
 
 The RTL is frozen at commit efdce62, the RTL of every run from P3 on. The
 reports of S1 call for no RTL change: the setup misses and the clock skew
 miss come from the unconverged routing, hold on the capture inputs passes
 (worst lane +0.217 ns at ss and +0.620 ns at ff, port timing on S1), and the scan and four-state
 checks pass. A later RTL change needs a reason from a report, a review or a
-failing test.
+failing test. Commit 223b431 is such a change: R4's marker report puts three
+quarters of the router's violations in the scheduler's block, so the
+scoreboard's entries count distances instead of comparing against
+broadcast lane counts. Its ports are cycle-exact to efdce62 (an induction
+proof at depth 48), and the bench, mutants and coverage were run again.
 
 S1 is the first full sign-off run, on the R4 database of commit 951cfed,
 with ``--record``. Its WNS, TNS and hold figures are sign-off's, with
@@ -195,6 +230,7 @@ every miss on the pending list.
 The records beside this table are "First placement (P1 to P3)", "First
 clock tree (C1)", "The project's own checks on C1 and their bad inputs",
 "Clock trees, scan ends and first route (P4, C2 to C10, R1)" and "Detailed
-routing and the first full sign-off runs (R2 to R4, P5, P6, S1, S2)". Figures of
+routing and the first full sign-off runs (R2 to R4, P5, P6, S1, S2)" and
+"Routing closure (V1 to V3, S3)". Figures of
 C10 and R1 are from the project's checks on placement estimates after global
 routing.
