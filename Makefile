@@ -3,6 +3,8 @@ SHELL := /bin/bash
 CONFIG := signoff/ullswater_pae.toml
 SIGNOFF_OUT := build/signoff
 FLOW_RESULTS := build/flow/results/sky130hd/ullswater_pae/base
+# The routed database after the ECO stages (flow/eco.mk), which sign-off and the hand-off read
+FINAL_RESULTS := build/flow/results/sky130hd/ullswater_pae/eco
 
 .PHONY: all bench mutants coverage function early signoff ci cases clean
 
@@ -34,12 +36,14 @@ function:
 early: place
 	signoff run $(CONFIG) --early $(FLOW_RESULTS)/3_place.odb
 
-# Every check, on the routed database and its GDS, then the project's own checks and the hand-off views.
-# From a clean checkout this runs the whole flow first. A failing step does not stop the later ones.
-signoff: gds
+# Every check, on the routed database after its ECO stages and its GDS, then the project's own checks and the
+# hand-off views. From a clean checkout this runs the whole flow first. A failing step does not stop the later
+# ones. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+SIGNOFF_ARGS ?=
+signoff: eco
 	status=0; \
-	signoff run $(CONFIG) --out $(SIGNOFF_OUT)/ullswater_pae -j 6 || status=1; \
-	$(MAKE) --no-print-directory -k checks || status=1; \
+	signoff run $(CONFIG) --out $(SIGNOFF_OUT)/ullswater_pae -j 6 $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory -k checks CHECK_ODB=$(FINAL_RESULTS)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	echo "make signoff: exit status $$status"; \
@@ -70,7 +74,7 @@ check-floorplan-fault:
 	grep -q '^FAIL  sram_capture/u_tset.u_sram_high.*high_read_register.16' build/check_floorplan_fault.log
 
 # Layout picture, committed in runs/: the final database by default, PICTURE_ODB and PICTURE name others
-PICTURE_ODB ?= $(FLOW_RESULTS)/6_final.odb
+PICTURE_ODB ?= $(FINAL_RESULTS)/6_final.odb
 PICTURE ?= runs/routed.png
 .PHONY: picture
 picture:

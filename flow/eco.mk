@@ -3,9 +3,14 @@
 ECO_SOURCE ?= base
 ECO_VARIANT ?= eco
 # Each round is flow/scripts/eco_NAME.tcl, which reads PAE_ECO_INPUT and writes PAE_ECO_OUTPUT. They run in
-# this order on the source's 6_final.odb.
-ECO_ROUNDS ?= hold
-ECO_PARASITICS ?= $(FLOW_ROOT)/build/signoff/ullswater_pae/parasitics
+# this order on the source's 6_final.odb. The hold round (eco_hold.tcl) is left out: on run S3 its router stopped
+# on a pin without an access point (DRT-1231).
+ECO_ROUNDS ?= root
+# Buffer ahead of the clock root in the root round
+ECO_ROOT_CELL ?= sky130_fd_sc_hd__clkbuf_1
+# Sign-off's SPEF folder, when a run of it is newer than the source database. Empty by default, so that a
+# rebuild extracts with OpenRCX the same way every time: sign-off runs only after the ECO stages.
+ECO_PARASITICS ?=
 ECO_MODES ?= func shift
 # Delay cells for hold endpoints that repair_timing leaves, smallest delay first
 ECO_DELAY_CELLS ?= sky130_fd_sc_hd__dlygate4sd1_1 sky130_fd_sc_hd__dlygate4sd2_1 sky130_fd_sc_hd__dlygate4sd3_1
@@ -34,7 +39,7 @@ $(ECO_RESULTS)/6_0_eco_$(2).odb: $(1) $(FLOW_ROOT)/flow/scripts/eco_$(2).tcl $(f
 	PAE_ECO_INPUT=$(1) PAE_ECO_OUTPUT=$$@ PAE_ECO_WORK=$(ECO_RESULTS)/eco_$(2) \
 	PAE_ECO_REPORT=$(ECO_REPORTS)/6_0_eco_$(2).rpt PAE_ECO_PARASITICS=$(ECO_PARASITICS) \
 	PAE_ECO_MODES="$(ECO_MODE_FILES)" PAE_ECO_DELAY_CELLS="$(ECO_DELAY_CELLS)" \
-	PAE_ECO_DROUTE_END_ITERATION=$(ECO_DROUTE_END_ITERATION) \
+	PAE_ECO_DROUTE_END_ITERATION=$(ECO_DROUTE_END_ITERATION) PAE_ECO_ROOT_CELL=$(ECO_ROOT_CELL) \
 	$(ECO_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco_$(2).tcl RUN_LOG_NAME_STEM=6_0_eco_$(2)
 	test -f $$@
 endef

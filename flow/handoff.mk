@@ -1,7 +1,7 @@
 # Hand-off views for chip integration, from the final database unless HANDOFF_ODB names another
 
-HANDOFF_ODB ?= $(FLOW_RESULTS)/6_final.odb
-HANDOFF_GDS ?= $(FLOW_RESULTS)/6_final.gds
+HANDOFF_ODB ?= $(FINAL_RESULTS)/6_final.odb
+HANDOFF_GDS ?= $(FINAL_RESULTS)/6_final.gds
 HANDOFF_DIR ?= build/handoff
 HANDOFF_LOGS ?= $(HANDOFF_DIR)-logs
 HANDOFF_THREADS ?= 4
@@ -19,9 +19,8 @@ HANDOFF_SESSIONS := ss_100C_1v60:func:1 ss_100C_1v60:shift:0 tt_025C_1v80:func:0
 # A missing database, GDS, SDC or SRAM view has no rule here, so make stops before any session starts.
 # A failed step stops the target before the manifest is written.
 handoff: $(HANDOFF_ODB) $(HANDOFF_GDS) $(HANDOFF_SDCS) $(HANDOFF_SDC_INCLUDES) $(FLOW_VIEWS)
+	rm -rf $(HANDOFF_DIR) $(HANDOFF_LOGS)
 	mkdir -p $(HANDOFF_DIR) $(HANDOFF_LOGS)
-	rm -f $(HANDOFF_DIR)/ullswater_pae* $(HANDOFF_DIR)/manifest.txt $(addprefix $(HANDOFF_DIR)/,$(notdir $(HANDOFF_SDC_INCLUDES)))
-	rm -f $(HANDOFF_LOGS)/*.log $(HANDOFF_LOGS)/*.txt $(HANDOFF_LOGS)/start
 	date +%s > $(HANDOFF_LOGS)/start
 
 # Parasitics

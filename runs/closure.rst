@@ -84,3 +84,82 @@ The router's first pass on V2, by layer:
 
 Figures of V1 to V3 before routing are the flow's own, with placement or
 global-route parasitics. Nothing of V1 to V3 was extracted or signed off.
+
+The full run (S3)
+-----------------
+
+S3 is ``make signoff`` in the working tree after commit 8f9efb2 (V2's
+synthesis, floorplan and placement were already built from the same
+committed files, so make started at the clock tree). The tree step gave the
+same figures as V3. Global routing cleared its overflow after 13 extra
+iterations and repaired antennas in five rounds (3,357 diodes). The router,
+now run to its end, converged in eight passes and 36 minutes at 8 threads:
+
+::
+
+    [INFO DRT-0199]   Number of violations = 16997.
+    [INFO DRT-0199]   Number of violations = 7079.
+    [INFO DRT-0199]   Number of violations = 6097.
+    [INFO DRT-0199]   Number of violations = 741.
+    [INFO DRT-0199]   Number of violations = 52.
+    [INFO DRT-0199]   Number of violations = 2.
+    [INFO DRT-0199]   Number of violations = 2.
+    [INFO DRT-0199]   Number of violations = 0.
+
+The antenna repair after detailed routing then ran its three rounds (50, 8
+and 2 nets, 217 diodes), each followed by the router's passes back to zero
+violations. The whole routing step took 60 minutes. ``signoff run`` on the
+result took 36 minutes, with drc the longest check (2,168 s):
+
+::
+
+    OPEN  antenna      0 of 1 items passed, 500 s
+            fail nets: 1 nets break an antenna rule: delaynet_4_clk_core on met3 at
+            g_lane[3].u_queue.u_sram.u_macro/clk0 (ratio 10354.93, at most 9610.36)
+    OPEN  electrical   15 of 19 items passed, 524 s
+            fail slew/func/ss_100C_1v60: 209 pins over; worst u_tset.u_sram_high.u_macro/din0[12] 2.212 ns (at most 1.5)
+            fail capacitance/func/ss_100C_1v60: 16 pins over; worst place4756/X 227.9 fF (at most 198.7)
+    FAIL  slack        42 of 43 items passed
+            fail pending/*: nothing fails under the pending row ullswater_pae:slack: remove the row
+    FAIL  routing, clocks, lvs, drc: likewise, nothing fails under their pending rows
+    PASS  goals        4 of 4 items passed
+    FAIL  record       13 of 18 items passed
+    SIGNOFF FAIL ullswater_pae (not signed off): 22 passed; failed: routing, drc, lvs, slack, clocks, record; open: antenna, electrical
+
+Every check that the routing had held open now passes: routing, DRC, LVS,
+setup (+0.167 ns at ss, ``g_lane[0].u_queue.read_pointer[7]``), hold
+(+0.029 ns at ff in both modes, ``g_lane[2].u_expander.config_word[21]``)
+and clock slew. The record check failed because the figures moved (setup
+from -0.393 to +0.167 ns, wirelength from 2.28 to 1.77 m, cell area from
+381,920 to 354,360 um2). The die is 4,124,400 um2, inside the locked goal of
+4,190,000. S4 is ``signoff run --record`` on the same database, with the
+pending list brought to S3.
+
+The project's own checks on S3's parasitics:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Result
+   * - clock report
+     - clk_core skew over 5,111 registers 0.507 ns (0.6), insertion 2.828
+       to 3.335 ns; lane trees 1.365 to 1.472 ns, skew at most 0.032 ns;
+       shift hold +0.217 ns at ss and +0.029 ns at ff. Fails: the port
+       registers lie at 2.923 to 3.145 ns (descriptor and completion) and
+       2.828 to 2.938 ns (vector), below the window of 3.0 to 3.4 ns
+   * - port timing
+     - 10 of 10 interfaces; worst setup 3.202 ns (descriptor inputs, ss),
+       worst hold 0.029 ns (test inputs, ff)
+   * - Gray-bus report
+     - 16 of 16 buses; worst delay 1.286 ns, worst spread 0.466 ns
+   * - scan shift simulation, four-state check
+     - 9 of 9 and 12 of 12
+
+The port window miss is new. Placement estimates had put the port registers
+at 3.130 to 3.345 ns, and the extracted tree runs about 0.2 ns faster than
+the estimates at every port register, the opposite of R4, where the
+scheduler's detoured clock wires made extraction the later of the two. The
+fix that follows is a buffer ahead of the root on the routed database,
+which lifts every clk_core register by the same amount.

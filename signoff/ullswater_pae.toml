@@ -4,12 +4,13 @@ design = "design.json"
 patience = 4
 
 [vars]
-stage = "6_final"                  # -D stage=3_place judges an earlier database
+stage = "6_final"                  # -D variant=base -D stage=3_place judges an earlier database
+variant = "eco"                    # the routed database after its ECO stages
 
 [files]
 synth = "build/flow/results/sky130hd/ullswater_pae/base/1_2_yosys.v"
-odb = "build/flow/results/sky130hd/ullswater_pae/base/$stage.odb"
-gds = "build/flow/results/sky130hd/ullswater_pae/base/6_final.gds"
+odb = "build/flow/results/sky130hd/ullswater_pae/$variant/$stage.odb"
+gds = "build/flow/results/sky130hd/ullswater_pae/$variant/6_final.gds"
 
 [[mode]]
 name = "func"

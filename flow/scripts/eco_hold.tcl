@@ -115,10 +115,20 @@ foreach role $roles {
 if {[dict size $spef_files] == [llength $roles]} {
     set parasitics "sign-off SPEF, one a corner: [join [dict values $spef_files] {, }]"
 } elseif {[info exists ::env(RCX_RULES)] && [file exists $::env(RCX_RULES)]} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    # The extraction runs in a session of its own: in this one the router later stops on the wires that
+    # OpenRCX leaves behind (DRT-1010, non-orthogonal wire).
     set extracted $work/extracted.spef
-    write_spef $extracted
+    set extract_script $work/extract.tcl
+    set out [open $extract_script w]
+    puts $out "read_db [list $input]"
+    puts $out "define_process_corner -ext_model_index 0 X"
+    puts $out "extract_parasitics -ext_model_file [list $::env(RCX_RULES)]"
+    puts $out "write_spef [list $extracted]"
+    close $out
+    file delete $extracted
+    if {[catch {exec $openroad -exit -no_init -threads $threads $extract_script >& $work/extract.log}] || ![file exists $extracted]} {
+        error "extraction failed, see $work/extract.log"
+    }
     set spef_files {}
     foreach role $roles {
         dict set spef_files $role $extracted
