@@ -258,9 +258,12 @@ clock.
 Hand-off status
 ---------------
 
-The views of this release come from the R4 database, which is not signed
-off. Its detailed routing stopped with violations in the scheduler's block,
-so the GDS has shorts that LVS reports and DRC markers. The outline, pins
-and pin order are those of the placed database and are not expected to
-change. The timing models and the port summary are taken on these routes,
-and will move when the block is routed clean.
+``make handoff`` builds the views from the routed database after its ECO
+stages (the flow variant ``eco``). In run S5 that database is routed to zero
+violations and is clean in DRC, LVS and antennas, with setup and hold met
+at every corner in both modes. It is not signed off, because the slew and
+capacitance misses at ss listed in the README still stand, and the views
+will move when they are repaired. The outline, pins and pin order are those
+of the placed database and are not expected to change. SRAM timing in the
+Liberty views and the port summary rests on the kit's typical-only SRAM
+views, scaled to each corner, so those figures are estimates.

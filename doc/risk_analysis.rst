@@ -27,6 +27,16 @@ block, and S1 found 4,017 DRC markers and 813 LVS shorts (the record
 net has parasitics that a clean route will change, so the report will be run
 again on the release database. Nothing here is a sign-off result.
 
+The report has since been run on S3, the first database routed to zero
+violations, and its output is kept in runs/S3_risks_ss_100C_1v60.txt,
+runs/S3_risks_tt_025C_1v80.txt and runs/S3_risks_ff_n40C_1v95.txt. The
+sections below still give R4's figures. S3 moves them as follows: the
+timing-set read registers now sit within 23 um (high half) and 27 um (low
+half) of their pins, with 5 to 6 fF of load and setup slack of 4.898 and
+4.918 ns at ss; every Gray bus stays under 1.29 ns of delay and 0.47 ns of
+spread; and the port registers' insertion fell below the window (2.828 to
+3.145 ns), which the ECO stage of S5 raises by a buffer at the root.
+
 The constraints are the functional SDC of commit 2be6cbd. It times the SRAM
 arcs at the kit's ratio for the corner, and the report reads the derates back
 from the timer:

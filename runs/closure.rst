@@ -163,3 +163,40 @@ the estimates at every port register, the opposite of R4, where the
 scheduler's detoured clock wires made extraction the later of the two. The
 fix that follows is a buffer ahead of the root on the routed database,
 which lifts every clk_core register by the same amount.
+
+The ECO stage (S5)
+------------------
+
+``make eco`` runs the ECO rounds of ``flow/eco.mk`` on the routed database
+and writes the result as the flow variant ``eco``, which ``make signoff``,
+sign-off and the hand-off now read. Its one round in ``make signoff``,
+``flow/scripts/eco_root.tcl``, put a clkbuf_1 between the ``clk_core`` port
+and the root buffer, which lifts every clk_core register by 0.23 ns at ss
+(measured on S3 with its parasitics: clkbuf_2 gave 0.18 ns, clkbuf_1
+0.23 ns, against 0.172 to 0.255 ns that the port window allows), and a
+diode beside each gate of the one net that still broke an antenna rule:
+
+::
+
+    root delay: sky130_fd_sc_hd__clkbuf_1 clk_core_root_eco_delay between clk_core and clk_core_root
+    antenna diode: eco_antenna_diode_0 on delaynet_4_clk_core beside u_tset.u_sram_high.u_macro/clk0
+    antenna diode: eco_antenna_diode_1 on delaynet_4_clk_core beside g_lane\[3\].u_queue.u_sram.u_macro/clk0
+    router violations after the change: 0
+    antenna nets before 1, after 0
+
+The first attempt stopped in the router on a pin that had no access point
+(``[ERROR DRT-1231] Pin g_lane\[2\].u_expander.remaining\[8\]$_DFF_PN0_/RESET_B``),
+far from the change. Running the flow's ``pin_access`` before the
+incremental global route cured it, and the round keeps a fallback that
+routes such a pin's net again. The router then took five passes from 688
+violations to none, and the round with its final report and GDS took 20
+minutes.
+
+The hold round (``flow/scripts/eco_hold.tcl``, finding F7) loads both modes
+at ss and ff in one session and repairs hold at ff with the flow's 0.05 ns
+margin. On a copy of R4 it took sign-off's ff hold from +0.013 to +0.0505 ns
+in func and from +0.003 to +0.0499 ns in shift with 14 cells. On S3 it
+inserted 9 buffers (hold at ff +0.054 ns in both modes by its own
+extraction) and then stopped on the same DRT-1231. The ``pin_access`` step
+was added to it afterwards, but the round has not been run again, so it is
+left out of ``make signoff`` until it runs clean on the current database.

@@ -193,6 +193,34 @@ stage reached.
      - not run
      - not run
      - as V2
+   * - S3
+     - ``make signoff`` after 8f9efb2 (RTL 223b431), from the clock tree on
+     - GDS and every check
+     - +0.167
+     - 0
+     - +0.029; shift +0.029
+     - 0
+     - 0 (router); clean (sign-off drc)
+     - 354,360 um2 of cells, 47% of the core
+   * - S4
+     - S3's database, ``signoff run --record``
+     - every check again
+     - see S3
+     - see S3
+     - see S3
+     - 0
+     - see S3
+     - as S3
+   * - S5
+     - S3 after the ECO stage (root buffer, two antenna diodes), commit
+       1f15354
+     - GDS and every check, ``--record``
+     - see closure record
+     - see closure record
+     - see closure record
+     - 0
+     - 0 (ECO router)
+     - as S3 and three cells
 
 CI1 is the continuous-integration script run on a clean clone of commit
 46c0b0b with an empty home folder: lock, design, bench and mutants in 213 s
@@ -208,7 +236,8 @@ CI4 ran it on commit 2bf706a, beside a clean ``make signoff``: function
 73 s, 14 of 14 passed in 25 minutes. CI5 ran it on commit 8f9efb2, with the closure flow's
 placement (SRAM registers, spare cells, padding): function 239 s,
 placement 807 s beside it, early checks 142 s, floorplan checks 34 s,
-14 of 14 passed.
+14 of 14 passed. CI6 ran it on commit 1f15354, with the ECO stage in
+``make signoff`` (CI itself stops at placement).
 
 The RTL is frozen at commit efdce62, the RTL of every run from P3 on. The
 reports of S1 call for no RTL change: the setup misses and the clock skew

@@ -24,10 +24,20 @@ proc source_hook {variable} {
 }
 
 # Filler removal and global routing, ready for incremental routing
+# Pin access is computed afresh first, as the flow's global routing step does: without it the router stopped on
+# run S3 at a pin that it found no access point for (DRT-1231).
 proc prepare_routing {} {
     remove_fillers
     source_hook FASTROUTE_TCL
     source_hook PRE_GLOBAL_ROUTE_TCL
+    set arguments {}
+    foreach {variable option} {dbProcessNode -db_process_node VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer
+                               VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer} {
+        if {[info exists ::env($variable)] && $::env($variable) ne ""} {
+            lappend arguments $option $::env($variable)
+        }
+    }
+    pin_access {*}$arguments
     global_route -start_incremental
 }
 
