@@ -200,3 +200,68 @@ inserted 9 buffers (hold at ff +0.054 ns in both modes by its own
 extraction) and then stopped on the same DRT-1231. The ``pin_access`` step
 was added to it afterwards, but the round has not been run again, so it is
 left out of ``make signoff`` until it runs clean on the current database.
+
+S5 is the sign-off step of ``make signoff`` on the ECO database, with
+``--record`` (runs/signoff.csv). It took 44 minutes:
+
+::
+
+    PASS  antenna      1 of 1 items passed, 369 s
+    OPEN  electrical   15 of 19 items passed, 384 s
+            fail slew/func/ss_100C_1v60: 210 pins over; worst u_tset.u_sram_high.u_macro/din0[12] 2.212 ns (at most 1.5)
+            fail capacitance/func/ss_100C_1v60: 16 pins over; worst place4756/X 227.9 fF (at most 198.7)
+    PASS  slack        42 of 42 items passed, 388 s
+    PASS  routing      6 of 6 items passed, 586 s
+    PASS  clocks       22 of 22 items passed, 634 s
+    PASS  lvs          11 of 11 items passed, 1311 s
+    PASS  drc          3 of 3 items passed, 2622 s
+    SIGNOFF OPEN ullswater_pae (not signed off): 28 passed; open: electrical
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - R4 (S1)
+     - S3
+     - S5
+   * - router violations
+     - 17,489 (stopped)
+     - 0
+     - 0
+   * - setup at ss, func
+     - -0.393 ns
+     - +0.167 ns
+     - +0.168 ns
+   * - hold at ff, func and shift
+     - +0.013, +0.003 ns
+     - +0.029, +0.029 ns
+     - +0.020, +0.020 ns
+   * - DRC markers, LVS shorts, antenna nets
+     - 4,017, 813, 63
+     - 0, 0, 1
+     - 0, 0, 0
+   * - slew and capacitance misses at ss
+     - 525, 43
+     - 209, 16
+     - 210, 16
+   * - clk_core skew, all registers
+     - 0.738 ns
+     - 0.507 ns
+     - 0.512 ns
+   * - clk_core at the port registers
+     - 3.015 to 3.368 ns
+     - 2.828 to 3.145 ns
+     - 3.074 to 3.392 ns
+   * - wirelength
+     - 2.28 m
+     - 1.77 m
+     - 1.77 m
+
+The clock report on S5 passes all 18 items. Hold at ff fell by 9 ps, at
+``u_ingress.kept_data[113]`` from ``scan_in``, because the registers now
+capture 0.23 ns later while the test inputs keep their fixed budget. The
+slew and capacitance misses at ss are the next work: they lie on long
+nets (the timing-set SRAMs' ``din0`` from write registers that also feed
+other logic, and placement buffers) that the flow repairs only on
+global-route estimates. Nothing at tt or ff misses.

@@ -21,12 +21,12 @@ deskew red, capture green, merger orange; SRAM data pins red, control pins
 blue; soft blockages hatched.
 
 **Status: not signed off.** `make signoff` builds the block from its RTL to
-the GDS, with the detailed router now run to zero violations, and runs every
-check. On that database (run S3, renewed as S4) routing, DRC, LVS, setup,
-hold, clock slew, IR drop and every functional check pass. The verdict is
-`SIGNOFF OPEN`: one antenna net and the slew and capacitance misses at ss
-stand in `signoff/pending` (see Open). The block is one level, so its own
-timing is flat timing.
+the GDS, with the detailed router run to zero violations and an ECO stage on
+the routed database, and runs every check. On the ECO database (run S5)
+routing, DRC, LVS, antennas, setup, hold, clock slew, IR drop and every
+functional check pass: `SIGNOFF OPEN`, 28 checks passed, with only the slew
+and capacitance misses at ss in `signoff/pending` (see Open). The block is
+one level, so its own timing is flat timing.
 
 ## Targets
 
@@ -36,31 +36,33 @@ timing is flat timing.
 | Queue head to vector port | at most 9 cycles | 5 (6 with a dependency) | S3 bench, worst over all runs |
 | Ready to resume | at most 7 cycles | 6 | S3 bench, worst over all runs |
 | Issue decision | one cycle | one cycle from registered inputs | RTL, pipeline model |
-| Setup at ss, both modes | 0 | +0.167 ns in func, +21.86 ns in shift | S3 |
-| Hold at ff, both modes | 0 | +0.029 ns in func and in shift | S3 |
-| Port budgets | as specified | every interface met at ss and ff, worst setup 3.202 ns, worst hold 0.029 ns | port timing on S3 |
-| Starting utilization | 46% | 46.05% | S3 floorplan check |
-| Outline | 1.5:1, wider than tall, die at most 4,190,000 um2 | die 2481.7 x 1661.9 um (4,124,387 um2), core 2461.5 x 1640.2 um | S3 |
+| Setup at ss, both modes | 0 | +0.168 ns in func, +21.90 ns in shift | S5 |
+| Hold at ff, both modes | 0 | +0.020 ns in func and in shift | S5 |
+| Port budgets | as specified | every interface met at ss and ff, worst setup 3.177 ns, worst hold 0.020 ns | port timing on S5 |
+| Starting utilization | 46% | 46.05% | floorplan check on S3's placement |
+| Outline | 1.5:1, wider than tall, die at most 4,190,000 um2 | die 2481.7 x 1661.9 um (4,124,387 um2), core 2461.5 x 1640.2 um | S5 |
 | Cells | about 35,000 in the requirements, about 29,000 in the corrected plan | 28,693 synthesized at SCOREBOARD_DEPTH 48 | S3 synthesis |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | S3 |
-| RTL coverage | 90% of lines and branches | 99.6% of lines, 96.5% of branches | S3 |
-| Gray-bus delay and spread | under 10 ns and 2.0 ns | all 16 buses, at most 1.29 ns and 0.47 ns | Gray report on S3 |
-| clk_core insertion at port registers | 3.0 to 3.4 ns | 2.828 to 3.145 ns (missed, see Open) | clock report on S3 |
-| clk_core skew | 0.6 ns | 0.507 ns over all 5,111 registers | clock report on S3 |
-| Lane clock insertion and skew | under 3.0 ns, 0.5 ns | 1.365 to 1.472 ns, at most 0.032 ns | clock report on S3 |
-| Scan shift hold | 0 | +0.217 ns at ss, +0.029 ns at ff | clock report on S3 |
-| Static IR drop | 3% per rail | 0.32% on VSS, 0.31% on VDD | S3 |
-| Power, workload at tt | none | 84.4 mW (SRAMs at 4 mW each) | S3 |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | S5 |
+| RTL coverage | 90% of lines and branches | 99.6% of lines, 96.5% of branches | S5 |
+| Gray-bus delay and spread | under 10 ns and 2.0 ns | all 16 buses, at most 1.29 ns and 0.47 ns | Gray report on S5 |
+| clk_core insertion at port registers | 3.0 to 3.4 ns | 3.074 to 3.392 ns | clock report on S5 |
+| clk_core skew | 0.6 ns | 0.512 ns over all 5,111 registers | clock report on S5 |
+| Lane clock insertion and skew | under 3.0 ns, 0.5 ns | 1.366 to 1.472 ns, at most 0.032 ns | clock report on S5 |
+| Scan shift hold | 0 | +0.192 ns at ss, +0.020 ns at ff | clock report on S5 |
+| Static IR drop | 3% per rail | 0.32% on VSS, 0.31% on VDD | S5 |
+| Power, workload at tt | none | 84.5 mW (SRAMs at 4 mW each) | S5 |
 | Global routing | no overflow | 0 overflow | S3 |
 | Detailed routing | no violations | 0, after eight passes | S3 |
-| DRC, LVS | clean | clean | S3 |
-| Antennas | clean | 1 net over its ratio (see Open) | S3 |
+| DRC, LVS | clean | clean | S5 |
+| Antennas | clean | clean (one net repaired by the ECO stage) | S5 |
+| Slew and capacitance at every corner | the kit's limits, 1.5 ns at SRAM pins | 210 slew and 16 capacitance misses at ss, none at tt and ff (see Open) | S5 |
 
 Runs are named in [runs/runs.rst](runs/runs.rst). S3 is `make signoff` in a
-working tree of commit 8f9efb2's flow and RTL (the RTL of commit 223b431),
-and S4 is `signoff run --record` on the same database. The clock, Gray-bus
-and port figures come from the project's own scripts on S3's extracted
-parasitics. SRAM timing and power rest on the kit's typical-only views, so
+working tree of commit 8f9efb2's flow and RTL (the RTL of commit 223b431), S4
+is `signoff run --record` on its database, and S5 is the sign-off step of
+`make signoff` (with `--record`) on that database after the ECO stage of
+commit 1f15354. The clock, Gray-bus and port figures come from the
+project's own scripts on the extracted parasitics of the run named. SRAM timing and power rest on the kit's typical-only views, so
 every figure that involves an SRAM is an estimate.
 
 ## Closed and open
@@ -86,20 +88,19 @@ depth 48, runs/closure.rst). The RTL is frozen again at 223b431.
 
 Open, each listed in `signoff/pending` with its figure:
 
-- one antenna net, `delaynet_4_clk_core` of the SRAMs' clock tree, on met3
-  at lane 3's SRAM clock pin (ratio 10,355 against 9,610), left after the
-  flow's three antenna rounds;
-- slew at ss on 209 pins over 1.5 ns (worst 2.21 ns at the timing-set
+- slew at ss on 210 pins over 1.5 ns (worst 2.21 ns at the timing-set
   SRAMs' `din0[12]`) and capacitance on 16 pins (worst 227.9 fF against
   198.7), which the flow repairs on global-route estimates only;
-- clk_core insertion at the port registers: 2.923 to 3.145 ns at the
-  descriptor and completion ports and 2.828 to 2.938 ns at the vector ports,
-  against 3.0 to 3.4 ns (pending key `clock_insertion`). The tree step
-  placed them at 3.130 to 3.345 ns on placement estimates, and extraction
-  runs about 0.2 ns faster;
-- the hold-repair stage (`make eco`, flow/scripts/eco_hold.tcl) stops on S3
-  with DRT-1231, a pin without an access point, and is not part of
-  `make signoff` yet. Hold at ff passes without it (+0.029 ns).
+- the margin of the port window is thin: the descriptor and completion
+  registers reach 3.392 ns against 3.4, because extraction runs about
+  0.2 ns faster than the tree step's estimates and the ECO stage's root
+  buffer (0.23 ns) makes up the difference;
+- the hold-repair round (`make eco ECO_ROUNDS=hold`, flow/scripts/eco_hold.tcl)
+  stopped on S3 with DRT-1231, a pin without an access point, and is not
+  part of `make signoff` yet. Hold at ff passes without it, by 20 ps;
+- S5 was built in a working tree, from the clock tree on, and its ECO
+  round ran at 6 threads where `make signoff` runs 8; a clean-checkout
+  `make signoff` of the landed commit has not been run.
 
 The requirements sized the block at about 35,000 cells. The RTL implements
 every unit of the plan at full size, and at the largest accepted scoreboard
