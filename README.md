@@ -62,8 +62,9 @@ working tree of commit 8f9efb2's flow and RTL (the RTL of commit 223b431), S4
 is `signoff run --record` on its database, and S5 is the sign-off step of
 `make signoff` (with `--record`) on that database after the ECO stage of
 commit 1f15354. The clock, Gray-bus and port figures come from the
-project's own scripts on the extracted parasitics of the run named. SRAM timing and power rest on the kit's typical-only views, so
-every figure that involves an SRAM is an estimate.
+project's own scripts on the extracted parasitics of the run named. SRAM
+timing and power rest on the kit's typical-only views, so every figure that
+involves an SRAM is an estimate.
 
 ## Closed and open
 
@@ -86,7 +87,8 @@ scoreboard's lane counts fanned out to all 48 entries. The entries now count
 distances, with every port cycle-exact to efdce62 (an induction proof at
 depth 48, runs/closure.rst). The RTL is frozen again at 223b431.
 
-Open, each listed in `signoff/pending` with its figure:
+Open. The first item stands in `signoff/pending` with its figure; the
+others are weaknesses and unfinished work, not misses:
 
 - slew at ss on 210 pins over 1.5 ns (worst 2.21 ns at the timing-set
   SRAMs' `din0[12]`) and capacitance on 16 pins (worst 227.9 fF against
