@@ -5,7 +5,12 @@ ECO_VARIANT ?= eco
 # Each round is flow/scripts/eco_NAME.tcl, which reads PAE_ECO_INPUT and writes PAE_ECO_OUTPUT. They run in
 # this order on the source's 6_final.odb. The hold round (eco_hold.tcl) is left out: on run S3 its router stopped
 # on a pin without an access point (DRT-1231).
-ECO_ROUNDS ?= root
+ECO_ROUNDS ?= electrical root
+# Slew and capacitance margin of the electrical round, in percent
+ECO_DRV_MARGIN ?= 20
+# Extraction rules by flow corner, for rounds that extract
+ECO_RCX_RULES ?= slow $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre \
+	fast $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
 # Buffer ahead of the clock root in the root round
 ECO_ROOT_CELL ?= sky130_fd_sc_hd__clkbuf_1
 # Sign-off's SPEF folder, when a run of it is newer than the source database. Empty by default, so that a
@@ -33,13 +38,16 @@ endif
 
 # Rounds: $(1) input database, $(2) round name
 define eco_round
-$(ECO_RESULTS)/6_0_eco_$(2).odb: $(1) $(FLOW_ROOT)/flow/scripts/eco_$(2).tcl $(filter %.sdc,$(ECO_MODE_FILES))
+$(ECO_RESULTS)/6_0_eco_$(2).odb: $(1) $(FLOW_ROOT)/flow/scripts/eco_$(2).tcl $(FLOW_ROOT)/flow/scripts/eco_routing.tcl \
+		$(filter %.sdc,$(ECO_MODE_FILES))
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
 	rm -f $$@
 	PAE_ECO_INPUT=$(1) PAE_ECO_OUTPUT=$$@ PAE_ECO_WORK=$(ECO_RESULTS)/eco_$(2) \
 	PAE_ECO_REPORT=$(ECO_REPORTS)/6_0_eco_$(2).rpt PAE_ECO_PARASITICS=$(ECO_PARASITICS) \
 	PAE_ECO_MODES="$(ECO_MODE_FILES)" PAE_ECO_DELAY_CELLS="$(ECO_DELAY_CELLS)" \
 	PAE_ECO_DROUTE_END_ITERATION=$(ECO_DROUTE_END_ITERATION) PAE_ECO_ROOT_CELL=$(ECO_ROOT_CELL) \
+	PAE_ECO_DRV_MARGIN=$(ECO_DRV_MARGIN) PAE_ECO_RCX_RULES="$(ECO_RCX_RULES)" \
+	PAE_ECO_SDC=$(ECO_SOURCE_RESULTS)/6_1_fill.sdc \
 	$(ECO_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco_$(2).tcl RUN_LOG_NAME_STEM=6_0_eco_$(2)
 	test -f $$@
 endef

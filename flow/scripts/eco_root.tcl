@@ -15,12 +15,45 @@ read_db $input
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set report [open $report_path w]
+source [file join [file dirname [info script]] eco_routing.tcl]
 
-proc source_hook {variable} {
-    if {[info exists ::env($variable)] && $::env($variable) ne ""} {
-        source $::env($variable)
-    }
+proc place_beside {inst x y} {
+    $inst setLocation [expr {round($x)}] [expr {round($y)}]
+    $inst setPlacementStatus PLACED
 }
+
+# Antenna nets before the change
+check_antennas -report_file $work/antennas_before.log
+set stream [open $work/antennas_before.log]
+set antenna_text [read $stream]
+close $stream
+set antenna_nets {}
+foreach {match name} [regexp -all -inline -line {^Net: (\S+)} $antenna_text] {
+    lappend antenna_nets $name
+}
+set antenna_nets [lsort -unique $antenna_nets]
+
+# Routing opened for incremental change
+eco_open_routing
+
+# Root delay and antenna diodes on the routed database
+
+# Extracted parasitics put the port registers about 0.2 ns earlier than the tree step's placement estimates
+# (run S3: vector port registers at 2.828 to 2.938 ns against the specification's 3.0 to 3.4), so a buffer
+# ahead of the root buffer lifts every clk_core register by the same amount. The port budgets follow the mean
+# register clock, and the SRAMs and the lane muxes' test branch hang below the root, so only the insertion
+# moves. A net that still breaks an antenna rule after the flow's rounds gets a diode beside each gate it drives.
+
+set input $::env(PAE_ECO_INPUT)
+set output $::env(PAE_ECO_OUTPUT)
+set work $::env(PAE_ECO_WORK)
+set report_path $::env(PAE_ECO_REPORT)
+file mkdir $work
+read_db $input
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set report [open $report_path w]
+source [file join [file dirname [info script]] eco_routing.tcl]
 
 proc place_beside {inst x y} {
     $inst setLocation [expr {round($x)}] [expr {round($y)}]
@@ -97,17 +130,7 @@ foreach name $antenna_nets {
 global_connect
 
 # Legalisation of the new cells alone
-set locked {}
-foreach inst [$block getInsts] {
-    if {$inst ni $added && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
+eco_legalise $block $added
 foreach inst $added {
     lassign [$inst getLocation] x y
     puts $report [format "placed: %s (%s) at %.2f %.2f um" [$inst getName] [[$inst getMaster] getName] \
@@ -115,60 +138,6 @@ foreach inst $added {
 }
 
 # Incremental routing of the touched nets
-foreach net $touched {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-global_route -end_incremental -congestion_report_file $work/congestion.rpt
-set route_arguments [list -output_drc $work/route_drc.rpt -verbose 1]
-foreach {variable option} {dbProcessNode -db_process_node VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer
-                           VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer OR_SEED -or_seed OR_K -or_k} {
-    if {[info exists ::env($variable)] && $::env($variable) ne ""} {
-        lappend route_arguments $option $::env($variable)
-    }
-}
-# The router can stop on a pin that it finds no access point for, on a net that the change did not touch
-# (DRT-1231). That net's wires are destroyed and routed again with the others, up to three times.
-set log_path $::env(LOG_DIR)/6_0_eco_root.log
-for {set attempt 1} {[catch {detailed_route {*}$route_arguments} message]} {incr attempt} {
-    set stream [open $log_path]
-    set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read $stream]]
-    close $stream
-    if {$attempt >= 3 || ![llength $pins]} {
-        error "detailed routing failed: $message"
-    }
-    global_route -start_incremental
-    foreach {match pin_name} $pins {
-        regexp {^(.*)/([^/]+)$} $pin_name -> inst_name mterm_name
-        set inst [$block findInst $inst_name]
-        if {$inst eq "NULL"} {
-            error "DRT-1231 names $pin_name, which is not in the database"
-        }
-        set iterm [$inst findITerm $mterm_name]
-        set net [$iterm getNet]
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        puts $report "rerouted after DRT-1231: [$net getName], at $pin_name"
-    }
-    global_route -end_incremental -congestion_report_file $work/congestion_$attempt.rpt
-}
-set stream [open $work/route_drc.rpt]
-set violations [regexp -all -line {^violation type} [read $stream]]
-close $stream
-puts $report "router violations after the change: $violations"
-
-# Fill, supplies and checks
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_antennas -report_file $work/antennas_after.log
-set stream [open $work/antennas_after.log]
-set left [regexp -all -line {^Net: } [read $stream]]
-close $stream
-puts $report "antenna nets before [llength $antenna_nets], after $left"
-close $report
-if {$violations > 0} {
-    error "the router left $violations violations, see $work/route_drc.rpt"
-}
-write_db $output
+puts $report "antenna nets before the change: [llength $antenna_nets]"
+set violations [eco_route $block $touched $work $report $::env(LOG_DIR)/6_0_eco_root.log]
+eco_finish $work $report $violations $output

@@ -1,0 +1,133 @@
+# Routing steps shared by the ECO rounds
+
+proc eco_source_hook {variable} {
+    if {[info exists ::env($variable)] && $::env($variable) ne ""} {
+        uplevel #0 [list source $::env($variable)]
+    }
+}
+
+# Tool options from flow variables that are set, as {VARIABLE -option ...} pairs
+proc eco_options {pairs} {
+    set arguments {}
+    foreach {variable option} $pairs {
+        if {[info exists ::env($variable)] && $::env($variable) ne ""} {
+            lappend arguments $option $::env($variable)
+        }
+    }
+    return $arguments
+}
+
+# Pin access computed afresh, as the flow's global routing step does
+proc eco_pin_access {} {
+    pin_access {*}[eco_options {dbProcessNode -db_process_node VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer
+                                VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer}]
+}
+
+# Fillers out and global routing opened for incremental change
+# Without pin access first, the router stopped on run S3 at a pin that it found no access point for (DRT-1231).
+# A round that resizes cells computes it after the change instead, see eco_electrical.tcl.
+proc eco_open_routing {{access first}} {
+    remove_fillers
+    eco_source_hook PRE_GLOBAL_ROUTE_TCL
+    if {$access eq "first"} {
+        eco_pin_access
+    }
+    global_route -start_incremental
+}
+
+# Legalisation of new and resized cells, with every other cell held where it is
+# A changed cell keeps a free site on each side, so that the pin access of its unchanged neighbours stays as the
+# flow's router left it.
+proc eco_legalise {block changed} {
+    foreach inst $changed {
+        dpl::set_padding_inst $inst 1 1
+    }
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {$inst ni $changed && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    foreach inst $changed {
+        dpl::set_padding_inst $inst 0 0
+    }
+}
+
+proc eco_drc_count {file} {
+    set stream [open $file]
+    set count [regexp -all -line {^violation type} [read $stream]]
+    close $stream
+    return $count
+}
+
+# Touched nets routed again, then the flow's antenna repair after detailed routing
+# The router can stop on a pin that it finds no access point for, on a net that the change did not touch
+# (DRT-1231). That net's wires are destroyed and routed again with the others, up to three times.
+proc eco_route {block touched work report log_path} {
+    foreach net $touched {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental -congestion_report_file $work/congestion.rpt
+    set route_arguments [concat [list -output_drc $work/route_drc.rpt -verbose 1] \
+        [eco_options {dbProcessNode -db_process_node VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer
+                      VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer OR_SEED -or_seed OR_K -or_k
+                      PAE_ECO_DROUTE_END_ITERATION -droute_end_iter}]]
+    for {set attempt 1} {[catch {detailed_route {*}$route_arguments} message]} {incr attempt} {
+        set stream [open $log_path]
+        set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read $stream]]
+        close $stream
+        if {$attempt >= 3 || ![llength $pins]} {
+            error "detailed routing failed: $message"
+        }
+        global_route -start_incremental
+        foreach {match pin_name} $pins {
+            regexp {^(.*)/([^/]+)$} $pin_name -> inst_name mterm_name
+            set inst [$block findInst $inst_name]
+            if {$inst eq "NULL"} {
+                error "DRT-1231 names $pin_name, which is not in the database"
+            }
+            set net [[$inst findITerm $mterm_name] getNet]
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            puts $report "rerouted after DRT-1231: [$net getName], at $pin_name"
+        }
+        global_route -end_incremental -congestion_report_file $work/congestion_$attempt.rpt
+    }
+    puts $report "router violations after the change: [eco_drc_count $work/route_drc.rpt]"
+
+    if {!$::env(SKIP_ANTENNA_REPAIR_POST_DRT) && [info exists ::env(MAX_REPAIR_ANTENNAS_ITER_DRT)]} {
+        set round 0
+        while {$round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [check_antennas]} {
+            incr round
+            repair_antennas
+            detailed_route {*}$route_arguments
+            puts $report "antenna round $round: router violations [eco_drc_count $work/route_drc.rpt]"
+        }
+    }
+    return [eco_drc_count $work/route_drc.rpt]
+}
+
+# Fill, supplies and the antenna count left, then the database
+# The report is closed here, and the database written only when the router left no violation.
+proc eco_finish {work report violations output} {
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_antennas -report_file $work/antennas_after.log
+    set stream [open $work/antennas_after.log]
+    set left [regexp -all -line {^Net: } [read $stream]]
+    close $stream
+    puts $report "antenna nets after the change: $left"
+    close $report
+    if {$violations > 0} {
+        error "the router left $violations violations, see $work/route_drc.rpt"
+    }
+    write_db $output
+}
