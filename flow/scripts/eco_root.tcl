@@ -36,55 +36,6 @@ set antenna_nets [lsort -unique $antenna_nets]
 # Routing opened for incremental change
 eco_open_routing
 
-# Root delay and antenna diodes on the routed database
-
-# Extracted parasitics put the port registers about 0.2 ns earlier than the tree step's placement estimates
-# (run S3: vector port registers at 2.828 to 2.938 ns against the specification's 3.0 to 3.4), so a buffer
-# ahead of the root buffer lifts every clk_core register by the same amount. The port budgets follow the mean
-# register clock, and the SRAMs and the lane muxes' test branch hang below the root, so only the insertion
-# moves. A net that still breaks an antenna rule after the flow's rounds gets a diode beside each gate it drives.
-
-set input $::env(PAE_ECO_INPUT)
-set output $::env(PAE_ECO_OUTPUT)
-set work $::env(PAE_ECO_WORK)
-set report_path $::env(PAE_ECO_REPORT)
-file mkdir $work
-read_db $input
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set report [open $report_path w]
-source [file join [file dirname [info script]] eco_routing.tcl]
-
-proc place_beside {inst x y} {
-    $inst setLocation [expr {round($x)}] [expr {round($y)}]
-    $inst setPlacementStatus PLACED
-}
-
-# Antenna nets before the change
-check_antennas -report_file $work/antennas_before.log
-set stream [open $work/antennas_before.log]
-set antenna_text [read $stream]
-close $stream
-set antenna_nets {}
-foreach {match name} [regexp -all -inline -line {^Net: (\S+)} $antenna_text] {
-    lappend antenna_nets $name
-}
-set antenna_nets [lsort -unique $antenna_nets]
-
-# Routing prepared for incremental change
-# Pin access is computed afresh first, as the flow's global routing step does.
-remove_fillers
-source_hook PRE_GLOBAL_ROUTE_TCL
-set access_arguments {}
-foreach {variable option} {dbProcessNode -db_process_node VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer
-                           VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer} {
-    if {[info exists ::env($variable)] && $::env($variable) ne ""} {
-        lappend access_arguments $option $::env($variable)
-    }
-}
-pin_access {*}$access_arguments
-global_route -start_incremental
-
 # Root delay
 set root [$block findInst clk_core_root]
 set port_net [[$root findITerm A] getNet]
