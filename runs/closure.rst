@@ -265,3 +265,51 @@ slew and capacitance misses at ss are the next work: they lie on long
 nets (the timing-set SRAMs' ``din0`` from write registers that also feed
 other logic, and placement buffers) that the flow repairs only on
 global-route estimates. Nothing at tt or ff misses.
+
+The slew and capacitance round
+------------------------------
+
+S5 left 210 pins over the 1.5 ns slew limit and 16 drivers over their
+capacitance limit at ss, and none at tt or ff. The worst pins are the
+timing-set SRAMs' ``din0[12]`` (2.21 ns) and a dozen nets that each carry
+ten or more antenna diodes, such as the one into ``u_tset.u_sram_high``'s
+``csb0`` with 55 of them. The flow repairs slew and capacitance on
+placement and global-route estimates, and its antenna repair runs after
+that, so the diodes' load is never repaired. The fix is a round of
+``repair_design`` on the routed database (``flow/scripts/eco_electrical.tcl``),
+with parasitics extracted by OpenRCX in a session of its own for each flow
+corner, using the kit's maximum rules for ss and its minimum rules for ff.
+Its own count before the repair equals sign-off's on S5: 210 slew and 16
+capacitance misses. With a 20% margin it resized 99 cells and inserted 14
+buffers on 35 nets, 113 cells and 370 nets to route again, and left no miss
+on its estimates.
+
+The first trials, on S5's database in a working tree, did not route:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Trial
+     - Router
+   * - pin access before the repair
+     - 2,702 then 594 violations, then DRT-1231 at an expander register's
+       ``RESET_B``, far from any change
+   * - the same, with a free site beside each changed cell
+     - 2,618 then 603, the same DRT-1231; after the fallback's reroute the
+       count stayed at 603 for 60 passes
+   * - each resized cell destroyed and created again
+     - 2,722 then 591, the same DRT-1231
+   * - every placed cell held against resizing
+     - stopped in ``repair_design``: a held load cannot take a buffer
+       (RSZ-3006)
+
+The 603 violations that no pass removed lie at the resized cells, for
+example shorts between ``_21028_`` at the new ``o21ai_1``'s pin ``A1`` and
+a neighbouring net. The router's view of the design is built when pin
+access is first computed, and a cell resized after that keeps the access
+points of its old master there. The round therefore computes pin access
+only after the repair and the legalisation. The router then starts from
+the whole design rather than the changed nets (17,882 violations in the
+first pass, as the flow's own routing step), so the round costs about as
+much as a full detailed route.
