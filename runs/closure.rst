@@ -313,3 +313,95 @@ only after the repair and the legalisation. The router then starts from
 the whole design rather than the changed nets (17,882 violations in the
 first pass, as the flow's own routing step), so the round costs about as
 much as a full detailed route.
+
+S6 is ``make signoff`` from a clean checkout of commit 83722d4, with an
+empty home folder, before the new round. Synthesis, placement, the tree
+and routing gave the same netlist as S3 (``6_final.v`` identical, the
+router's counts pass for pass the same), and sign-off gave S5's verdict and
+figures: ``SIGNOFF OPEN``, 27 passed, open electrical with 210 slew and 16
+capacitance misses, setup +0.168 ns, hold +0.020 ns. The lock check is not
+applicable in a checkout outside the project's own folder, which is why it
+counts one check fewer than S5.
+
+S7 is ``make signoff`` from a clean checkout with the round in place. Its
+flow stages up to the routed base database are S6's, copied into the
+checkout with their order of dates kept, since no input of those stages
+changed between the two commits. The round on the base database found the
+same 209 slew and 16 capacitance misses that S3 had, resized 98 cells and
+inserted 14 buffers, and routed in eight passes:
+
+::
+
+    [INFO DRT-0199]   Number of violations = 17742.
+    [INFO DRT-0199]   Number of violations = 7859.
+    [INFO DRT-0199]   Number of violations = 6922.
+    [INFO DRT-0199]   Number of violations = 941.
+    [INFO DRT-0199]   Number of violations = 37.
+    [INFO DRT-0199]   Number of violations = 2.
+    [INFO DRT-0199]   Number of violations = 2.
+    [INFO DRT-0199]   Number of violations = 0.
+
+Three antenna rounds followed (21 nets and 44 diodes, then 3 and 3, then 1
+and 1), each routed back to zero, and the round took 67 minutes at 8
+threads on a shared machine. Sign-off's electrical check alone on the
+round's database (``signoff run --only electrical -D
+stage=6_0_eco_electrical``) then passed 19 of its 20 items, the twentieth
+being the pending row that no longer had a miss under it, so the row was
+removed. The root round followed and routed from 703 violations to none in
+five passes.
+
+S7's sign-off step, with ``--record`` (runs/signoff.csv), took 43 minutes:
+
+::
+
+    PASS  electrical   19 of 19 items passed, 374 s
+    PASS  slack        42 of 42 items passed, 377 s
+    PASS  clocks       22 of 22 items passed, 522 s
+    PASS  routing      6 of 6 items passed, 546 s
+    PASS  lvs          11 of 11 items passed, 1132 s
+    PASS  drc          3 of 3 items passed, 2255 s
+    SIGNOFF PASS ullswater_pae: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The lock check is not applicable for the same reason as in S6, and the
+record check is not applicable in a run that writes the record. Every one of
+the project's own checks then passed: scan shift 9 of 9, four-state 12 of
+12, Gray buses 16 of 16, clock report 18 of 18, port timing 10 of 10, the
+known-risk report 3 of 3 and the floorplan check 69 of 69, and ``make
+handoff`` wrote the views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - S5 and S6
+     - S7
+   * - slew and capacitance misses at ss
+     - 210, 16
+     - 0, 0 (worst slew 1.148 ns)
+   * - setup at ss, func
+     - +0.168 ns
+     - +0.072 ns
+   * - hold at ff, func and shift
+     - +0.020, +0.020 ns
+     - +0.021, +0.021 ns
+   * - clk_core at the port registers
+     - 3.074 to 3.392 ns
+     - 3.065 to 3.383 ns
+   * - clk_core skew, all registers
+     - 0.512 ns
+     - 0.515 ns
+   * - placed cells, wirelength
+     - 35,188, 1.77 m
+     - 35,248, 1.77 m
+
+The full reroute of the round moved the worst setup path's slack from
++0.168 to +0.072 ns. It is the same path, from
+``u_scheduler.entry_valid[39]`` to ``g_lane[0].u_queue.read_pointer[7]``,
+the head take of lane 0's queue, which the scheduler decides in the same
+cycle. The other figures moved by 22 ps at most (worst port setup, 3.177
+to 3.155 ns). What S7 leaves unchecked is
+one uninterrupted ``make signoff`` of its commit, since its flow stages
+came from S6. The flow stages have repeated exactly so far (S3 and S6 gave
+the same netlist), and the round itself was run only once on the base
+database.

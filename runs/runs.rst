@@ -221,6 +221,25 @@ stage reached.
      - 0
      - 0 (ECO router)
      - as S3 and three cells
+   * - S6
+     - clean checkout of commit 83722d4, empty home folder
+     - ``make signoff``, ``--record``
+     - +0.168
+     - 0.00
+     - +0.020
+     - 0
+     - 0
+     - 28,687 cells, S3's netlist exactly
+   * - S7
+     - clean checkout of commit a072b5c over S6's flow stages
+     - ``make signoff`` with the slew and capacitance round, ``--record``,
+       ``SIGNOFF PASS``
+     - +0.072
+     - 0.00
+     - +0.021
+     - 0
+     - 0 (ECO reroute)
+     - 35,248 placed cells, 355,054 um2
 
 CI1 is the continuous-integration script run on a clean clone of commit
 46c0b0b with an empty home folder: lock, design, bench and mutants in 213 s
@@ -239,7 +258,8 @@ placement 807 s beside it, early checks 142 s, floorplan checks 34 s,
 14 of 14 passed. CI6 ran it on commit 1f15354, with the ECO stage in
 ``make signoff`` (CI itself stops at placement): function 248 s, placement
 819 s beside it, early checks 127 s, floorplan checks 99 s, 14 of 14
-passed. CI7 ran it on commit 05b3d26, the S5 records: 14 of 14 passed.
+passed. CI7 ran it on commit 05b3d26, the S5 records: 14 of 14 passed. CI8
+ran it on commit a072b5c, the commit of S7: 14 of 14 passed.
 
 The RTL is frozen at commit efdce62, the RTL of every run from P3 on. The
 reports of S1 call for no RTL change: the setup misses and the clock skew
@@ -256,7 +276,10 @@ S1 is the first full sign-off run, on the R4 database of commit 951cfed,
 with ``--record``. Its WNS, TNS and hold figures are sign-off's, with
 parasitics extracted at each corner. S2 is ``make signoff`` on a clean
 clone of the same commit: the same final database, ``SIGNOFF OPEN`` with
-every miss on the pending list.
+every miss on the pending list. S6 and S7 are recorded in "Routing closure
+(V1 to V3, S3)": S6 repeated S3 and S5 from a clean checkout, and S7 is
+the first run that gives ``SIGNOFF PASS``. The WNS, TNS and hold figures of
+S6 and S7 are sign-off's.
 
 The records beside this table are "First placement (P1 to P3)", "First
 clock tree (C1)", "The project's own checks on C1 and their bad inputs",
