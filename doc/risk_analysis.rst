@@ -14,34 +14,32 @@ limits them.
 Where the figures come from
 ---------------------------
 
-Every figure below comes from the risk report (``make risk-report``) on the
-R4 routed database with the sign-off parasitics of S1, in functional mode. It
-was run at ss_100C_1v60 and ff_n40C_1v95, and at tt_025C_1v80 for the clock
-insertion. The report writes ``build/checks/risk_CORNER.txt`` and fails when
-any figure cannot be found or read.
+Every figure below comes from the risk report (``make risk-report``) on run
+S7, in functional mode. S7 is ``make signoff`` from a clean checkout of the
+project. Its database is the routed flow database after the ECO stage
+(``build/flow/results/sky130hd/ullswater_pae/eco/6_final.odb``), which is
+routed to zero violations and is clean in DRC, LVS and antennas. The ECO
+stage has two rounds. The slew and capacitance round runs ``repair_design``
+on an OpenRCX extraction, then a full detailed reroute and three antenna
+rounds. In S7 it resized 98 cells and inserted 14 buffers. The root round
+places one ``clkbuf_1`` ahead of the ``clk_core`` root buffer, which adds
+0.23 ns at every ``clk_core`` register, and puts diodes on antenna nets.
+The parasitics are sign-off's extracted SPEF of S7 at each corner, and the
+clocks are propagated through the built tree.
 
-These figures are preliminary. R4's routing is not clean: the router stopped
-with 17,489 violations, about three quarters of them in the scheduler's
-block, and S1 found 4,017 DRC markers and 813 LVS shorts (the record
-"Detailed routing and the first full sign-off runs"). A detoured or shorted
-net has parasitics that a clean route will change, so the report will be run
-again on the release database. Nothing here is a sign-off result.
+The report was run at ss_100C_1v60 and ff_n40C_1v95, and at tt_025C_1v80
+for the clock insertion only. It writes ``build/checks/risk_CORNER.txt`` and
+fails when any figure cannot be found or read. The three outputs of S7 are
+kept in ``runs/S7_risks_ss_100C_1v60.txt``,
+``runs/S7_risks_tt_025C_1v80.txt`` and ``runs/S7_risks_ff_n40C_1v95.txt``,
+and each of them ends with the report's statement that every figure was
+found and read.
 
-The report has since been run on S3, the first database routed to zero
-violations, and its output is kept in runs/S3_risks_ss_100C_1v60.txt,
-runs/S3_risks_tt_025C_1v80.txt and runs/S3_risks_ff_n40C_1v95.txt. The
-sections below still give R4's figures. S3 moves them as follows: the
-timing-set read registers now sit within 23 um (high half) and 27 um (low
-half) of their pins, with 5 to 6 fF of load and setup slack of 4.898 and
-4.918 ns at ss; every Gray bus stays under 1.29 ns of delay and 0.47 ns of
-spread; and the port registers' insertion fell below the window (2.828 to
-3.145 ns), which the ECO stage of S5 raises by a buffer at the root.
+The constraints are the committed functional SDC. It times the SRAM arcs at
+the kit's ratio for the corner, and the report reads the derates back from
+the timer:
 
-The constraints are the functional SDC of commit 2be6cbd. It times the SRAM
-arcs at the kit's ratio for the corner, and the report reads the derates back
-from the timer:
-
-.. list-table::
+.. list-table:: Derates in force, run S7
    :header-rows: 1
    :widths: 30 35 35
 
@@ -58,16 +56,16 @@ from the timer:
      - 0.58, 1.10
      - 0.95, 1.05
 
-S1 itself timed the SRAMs with a flat 10%, so figures that include an SRAM
-arc differ from S1's own. The SRAM views are typical only, and every figure
-that includes an SRAM arc is an estimate.
+The SRAM views are typical only, and every figure that includes an SRAM arc
+is an estimate.
 
 Unless a table says otherwise, setup slack is at ss and hold slack at ff.
 The routed length of a path is the detailed route of every net on it, each
 counted whole, so a net with several loads counts in full. The span of a path
-is the Manhattan distance from pin to pin along it. Locations are in um from
-the die's lower left corner. The band runs from y 670.1 to 1211.0 um, the
-capture strip lies below y 253.6 um, and the east edge is at x 2497.8 um.
+is the Manhattan distance from pin to pin along it, and it can exceed the
+size of the die. Locations are in um from the die's lower left corner. The
+band runs from y 656.3 to 1197.2 um, the capture strip lies below y 239.8 um,
+and the east edge is at x 2481.7 um.
 
 The vector bus
 --------------
@@ -78,7 +76,7 @@ port register (P) drives the pins. The expanders and the merger share the
 band, so no vector bit has to pass a macro, and M sits near the east edge so
 that the long wire falls in its own cycle.
 
-.. list-table:: Worst setup slack at ss (ns), R4 routed database, sign-off parasitics of S1
+.. list-table:: Worst setup slack at ss (ns), run S7
    :header-rows: 1
    :widths: 22 18 18 18 24
 
@@ -88,35 +86,36 @@ that the long wire falls in its own cycle.
      - M to P
      - P to pin
    * - 0
-     - 0.824
-     - 7.840
-     - 9.042
-     - 3.757
+     - 1.221
+     - 8.081
+     - 9.929
+     - 3.764
    * - 1
-     - 2.078
-     - 9.833
-     - 9.645
-     - 4.096
+     - 1.539
+     - 8.664
+     - 9.953
+     - 4.065
    * - 2
-     - 1.529
-     - 8.320
-     - 9.278
-     - 3.877
+     - 0.903
+     - 8.841
+     - 9.444
+     - 3.765
    * - 3
-     - 2.314
-     - 9.200
-     - 9.804
-     - 4.629
+     - 2.033
+     - 9.162
+     - 9.694
+     - 4.457
    * - ``vec_valid``, ``vec_tset``
      - n/a
-     - 7.525
-     - 10.176
-     - 4.239
+     - 8.515
+     - 10.070
+     - 3.572
 
-Hold at ff is at least 0.153 ns on every stage of every lane, and setup at ff
-at least 5.026 ns. No wire of any vector bit leaves the band.
+Hold at ff is at least 0.118 ns on every stage (lane 2, V to M), and setup
+at ff at least 4.959 ns (``vec_tset[4]`` at the pin). No wire of any vector
+bit leaves the band.
 
-.. list-table:: Longest chain of each lane (um), R4 routed database, sign-off parasitics of S1
+.. list-table:: Longest chain of each lane (um), run S7
    :header-rows: 1
    :widths: 10 16 11 11 11 11 11 19
 
@@ -130,68 +129,79 @@ at least 5.026 ns. No wire of any vector bit leaves the band.
      - V registers, x
    * - 0
      - ``vec_state[5]``
-     - 1893.2
-     - 33.8
-     - 82.6
-     - 2009.6
-     - 1676.4
-     - 1118 to 2455
+     - 1735.4
+     - 106.1
+     - 485.5
+     - 2327.0
+     - 1650.5
+     - 1042 to 2439
    * - 1
      - ``vec_state[36]``
-     - 187.1
-     - 107.7
-     - 376.4
-     - 671.2
-     - 262.5
-     - 2273 to 2460
+     - 910.8
+     - 107.1
+     - 84.5
+     - 1102.4
+     - 616.7
+     - 1827 to 2441
    * - 2
      - ``vec_state[67]``
-     - 1012.9
-     - 130.9
-     - 605.4
-     - 1749.2
-     - 1525.9
-     - 1141 to 2460
+     - 804.9
+     - 382.8
+     - 80.9
+     - 1268.6
+     - 1206.0
+     - 1439 to 2446
    * - 3
-     - ``vec_state[98]``
-     - 726.5
-     - 135.3
-     - 114.6
-     - 976.4
-     - 840.4
-     - 1891 to 2457
+     - ``vec_state[97]``
+     - 675.0
+     - 246.2
+     - 40.2
+     - 961.4
+     - 599.3
+     - 2012 to 2439
+   * - shared
+     - ``vec_tset[3]``
+     - 831.6
+     - 128.9
+     - 495.9
+     - 1456.4
+     - 1218.1
+     - 1321 to 2445
 
-The port registers sit on average 26 to 130 um from the east edge, so the
-output stage depends on the 6.0 ns output budget and the 40 fF load rather
-than on the floorplan, and it keeps 3.757 ns.
+The longest chain of every lane carries most of its wire between V and M, as
+planned (in lane 0, 1,735 of 2,327 um), and that stage keeps at least
+8.081 ns. The lanes' port registers sit on average 22 to 112 um from the
+east edge and those of the shared bits 364 um. The output stage keeps at
+least 3.572 ns (``vec_tset[4]``) against the 6.0 ns output budget and the
+40 fF load. In lane 0 the worst output is ``vec_state[5]``, whose port
+register is 486 um of route from its pin.
 
-What limits the bus is where the placer put the lane vector registers. Most
-of them sit at the east end beside the merger (lane means at x 2215 to 2418),
-and the rest stay nearer their expander, as far west as x 1118. For most bits
-the long wire therefore lies in the expander's own cycle, ahead of V, and not
-between V and M. In lane 0 that path (from ``g_lane[0].u_expander.active``)
-passes 20 cells over a span of 1,669 um and keeps only 0.824 ns, while the M
-cycle that was meant to take the wire has 7.8 ns to spare. If each lane's V
-registers were held beside its expander logic, the wire would move back into
-M.
+What limits the bus is the expander's own cycle, ahead of V. The placer put
+most lane vector registers at the east end beside the merger (lane means at
+x 2234 to 2343) and the rest nearer their expander, as far west as x 1042,
+and the worst paths into V span 615 to 3,946 um. In lane 2 that path (from
+``g_lane[2].u_expander.config_word[31]``) passes 18 cells over the longest
+of these spans and keeps 0.903 ns, the smallest slack on the bus. If each
+lane's V registers were held beside its expander logic, that wire could
+move into the M cycle, which has more than 8 ns to spare.
 
 The one-cycle issue decision
 ----------------------------
 
 The decision takes registered inputs only, and its per-lane result lands in
-issue registers that are placed beside each expander. The expander uses the
-issue bit as the enable of its clock gates, so the stall fans out locally.
+issue registers. The expander uses the issue bit as the enable of its clock
+gates.
 
 The report finds the issue registers by connectivity, as the scheduler
 registers whose outputs reach the lane's expander registers and clock gates.
-There are 33 in each lane (``issue_register``, ``wait_done_register`` and 31
-bits of ``word_register``), and the one that reaches most of the expander,
-``issue_register`` with 57 sinks, carries the stall. The decision has three
-stages: into the issue registers, into the lane's queue (``head_take``, taken
-in the same cycle as the decision), and from the issue registers into the
-expander.
+There are 33 in each lane, and the one that reaches most of the expander
+carries the stall. In every lane that is
+``u_scheduler.g_lane[N].issue_register``, which reaches 57 cells of the
+expander (58 in lane 1). The decision has three stages: into the issue registers,
+into the lane's queue (``head_take``, taken in the same cycle as the
+decision), and from the issue registers into the expander.
 
-.. list-table:: Worst slack (ns), R4 routed database, sign-off parasitics of S1
+.. list-table:: Worst slack (ns), run S7
    :header-rows: 1
    :widths: 10 22 22 22 24
 
@@ -201,29 +211,29 @@ expander.
      - Into the expander, setup
      - Smallest hold of the three
    * - 0
-     - 2.094
-     - -0.009
-     - 2.306
-     - 0.282
+     - 3.124
+     - 0.072
+     - 3.749
+     - 0.173
    * - 1
-     - 3.091
-     - 1.052
-     - 4.623
-     - 0.181
+     - 2.888
+     - 1.274
+     - 5.226
+     - 0.123
    * - 2
-     - 2.270
-     - 0.443
-     - 5.043
-     - 0.242
+     - 3.304
+     - 0.919
+     - 4.520
+     - 0.021
    * - 3
-     - 3.447
-     - -0.393
-     - 4.331
-     - 0.223
+     - 2.701
+     - 1.524
+     - 4.169
+     - 0.084
 
-.. list-table:: Fan-out of ``issue_register`` (um), R4 routed database
+.. list-table:: Fan-out of ``issue_register`` (um), run S7
    :header-rows: 1
-   :widths: 10 16 12 12 12 26 12
+   :widths: 8 13 10 10 9 26 13 11
 
    * - Lane
      - Driver
@@ -231,51 +241,59 @@ expander.
      - Buffers
      - Loads
      - Loads within
+     - Expander, mean
      - Farthest
    * - 0
-     - 919, 1057
-     - 4
-     - 4
-     - 54
-     - x 873 to 1259, y 918 to 1117
-     - 476.5
+     - 782, 1078
+     - 14
+     - 7
+     - 103
+     - x 778 to 1365, y 817 to 1095
+     - 1200, 963
+     - 825.0
    * - 1
-     - 1675, 1008
-     - 4
-     - 3
-     - 56
-     - x 1312 to 1973, y 893 to 1062
-     - 478.2
+     - 1578, 1016
+     - 7
+     - 6
+     - 103
+     - x 1055 to 1962, y 817 to 1033
+     - 1939, 973
+     - 684.2
    * - 2
-     - 975, 722
-     - 3
-     - 3
-     - 55
-     - x 858 to 1290, y 662 to 833
-     - 426.1
-   * - 3
-     - 1741, 755
-     - 3
+     - 836, 766
      - 4
-     - 54
-     - x 1331 to 1988, y 730 to 828
-     - 481.3
+     - 7
+     - 103
+     - x 832 to 1371, y 684 to 931
+     - 1272, 732
+     - 657.4
+   * - 3
+     - 1052, 777
+     - 5
+     - 7
+     - 103
+     - x 1050 to 1992, y 717 to 931
+     - 1949, 775
+     - 997.4
 
-The stall itself is not the problem. Each issue register sits inside the
-area of its own loads and reaches them through three or four buffers within
-481 um. The worst path into each expander ends at a lane vector
-register at the east end (for lane 0, a span of 2,137 um and 2.306 ns of
-slack), which is the wire placement described under the vector bus.
+The stall itself is not the limit. The stall register sits at the west edge
+of its own loads in lanes 0, 2 and 3 and inside them in lane 1, and it
+reaches them through six or seven buffers within 997 um. It is placed 361 to
+897 um west of the mean of its expander, and in lane 3 (x 1052) it lies west
+of every register and clock gate of that expander (x 1436 to 2430). The
+stage into the expander still keeps at least 3.749 ns of setup (lane 0, to
+``g_lane[0].u_expander.lane_vector[2]`` over a span of 2,502 um). Its hold
+at ff is the thinnest of the decision, 21 ps in lane 2 and 84 ps in lane 3.
 
 The limit is the decision's other load. The same decision moves each lane
-queue's read pointer and head buffer in that cycle, and that path misses
-setup at ss: -0.393 ns in lane 3 (from ``u_scheduler.entry_valid[18]``
-through 23 cells to ``g_lane[3].u_queue.read_pointer[8]``, a span of
-1,173 um), which is also the worst setup path of S1, and -0.009 ns in lane 0.
-All decision paths start at scoreboard registers spread over the scheduler's
-block and take 13 to 25 cells over spans of 942 to 3,210 um. That block holds
-most of the router's violations, so these routes are detoured and the
-figures will move when the routing converges.
+queue's read pointer and head buffer in that cycle, and that path has the
+least setup slack of the three stages in every lane. In lane 0 it keeps only
+0.072 ns at ss (from ``u_scheduler.entry_valid[39]`` through 22 cells to
+``g_lane[0].u_queue.read_pointer[7]``, 1,567 um of route over a span of
+1,293 um), which is the smallest setup slack in the whole report. The other
+lanes keep 0.919 to 1.524 ns. At ss the worst decision and queue paths of
+every lane start at the scoreboard's ``entry_valid`` registers and take 14
+to 26 cells over spans of 1,104 to 3,287 um.
 
 The timing-set read
 -------------------
@@ -286,7 +304,7 @@ specification (Memories) places each read register within about 100 um of
 its data pin with no logic in between, and the entry in force is loaded from
 the read registers one cycle later.
 
-.. list-table:: Timing-set read, estimates from the typical-only views, R4 routed database, sign-off parasitics of S1
+.. list-table:: Timing-set read, estimates from the typical-only views, run S7
    :header-rows: 1
    :widths: 26 37 37
 
@@ -294,63 +312,58 @@ the read registers one cycle later.
      - Timing set high (MX, south row)
      - Timing set low (R0, north row)
    * - Setup slack, ss
-     - 2.752 ns
-     - 4.160 ns
+     - 3.851 ns
+     - 3.905 ns
    * - Setup slack, ff
-     - 4.491 ns
-     - 5.028 ns
+     - 4.917 ns
+     - 4.938 ns
    * - Hold slack, ff
-     - 6.196 ns
-     - 5.875 ns
+     - 6.155 ns
+     - 6.157 ns
    * - Launch edge
      - falling
      - falling
    * - Insertion at ``clk0``, ss
-     - 3.818 ns
-     - 3.180 ns
+     - 3.696 ns
+     - 3.695 ns
    * - ``clk0`` to ``dout0`` arc as timed, ss
-     - 1.421 ns
-     - 1.013 ns
+     - 0.816 ns
+     - 0.838 ns
    * - Farthest read register from its pin
-     - 373.4 um
-     - 270.1 um
+     - 22.6 um
+     - 27.1 um
    * - Longest ``dout0`` net, routed
-     - 227.2 um
-     - 155.3 um
+     - 24.4 um
+     - 26.9 um
    * - Largest ``dout0`` load, ss
-     - 50.9 fF
-     - 19.4 fF
+     - 5.8 fF
+     - 6.0 fF
    * - Bits with a cell before the register
-     - 16 of 32
-     - 1 of 32
+     - 0 of 32
+     - 0 of 32
 
-The arc as timed includes the late derate of 2.31, so the view's own delay
-for the low half is about 0.44 ns. The high half's arc is longer because its
-outputs drive up to 50.9 fF against the view's limit of 27.6 fF. The view's
-tables stop at that load, so the high half's figure is an extrapolation as
-well as an estimate.
-
-The read registers are not where the specification puts them. The farthest
-sits 373 um from its pin, and half of the high half's bits pass a buffer on
-the way. The read still keeps 2.75 ns at ss, so the half cycle is not what
-limits it now. What limits it is where the read registers are. With them at
-the pins, the wire and the buffers go, the load returns into the view's range
-and the arc figure becomes the view's own. The SRAM's clock pin also takes
-its edge late (3.82 ns at the high half, against 3.02 to 3.37 ns at the port
-registers), and that delay comes out of the same half cycle.
+The arc as timed includes the late derate of 2.31. The read registers are
+where the specification puts them. The farthest sits 27 um from its pin, no
+bit passes a cell on the way, and no ``dout0`` net carries more than 6.0 fF.
+Because the read keeps 3.85 ns at ss, the half cycle is not what limits it. The clock
+reaches both SRAM clock pins at 3.70 ns at ss, later than any port register
+(at most 3.383 ns). A launch edge that is late against the read registers'
+clock takes from the same half cycle, but the report does not measure the
+read registers' own insertion.
 
 The clock insertion cap
 -----------------------
 
 The ``clk_core`` pin is at the centre of the south edge, and the tree must
 land the port registers on three edges between 3.0 and 3.4 ns at ss, with
-0.6 ns of skew over all ``clk_core`` registers. West counts the registers that take ``desc_*`` or drive
-``desc_ready`` and ``cpl_*``, east those that drive ``vec_*``, and south the
-``clk_core`` flops of the four capture units (the core half of each elastic
-buffer), which sit at the south pins. Insertion at a flop is midway between
-its early and late clock arrival, as the clock report takes it.
+0.6 ns of skew over all ``clk_core`` registers. West counts the registers
+that take ``desc_*`` or drive ``desc_ready`` and ``cpl_*``, east those that
+drive ``vec_*``, and south the ``clk_core`` flops of the four capture units
+(the core half of each elastic buffer), which sit at the south pins.
+Insertion at a flop is midway between its early and late clock arrival, as
+the clock report takes it.
 
-.. list-table:: ``clk_core`` insertion, min / mean / max (ns), R4 routed database, sign-off parasitics of S1
+.. list-table:: ``clk_core`` insertion, min / mean / max (ns), run S7
    :header-rows: 1
    :widths: 10 12 16 26 26 26
 
@@ -362,59 +375,62 @@ its early and late clock arrival, as the clock report takes it.
      - ff
    * - west
      - 130
-     - 468, 937
-     - 3.176 / 3.312 / 3.368
-     - 1.795 / 1.871 / 1.904
-     - 1.198 / 1.250 / 1.272
+     - 437, 939
+     - 3.140 / 3.198 / 3.383
+     - 1.776 / 1.807 / 1.910
+     - 1.193 / 1.215 / 1.276
    * - east
      - 137
-     - 2419, 925
-     - 3.015 / 3.043 / 3.138
-     - 1.708 / 1.727 / 1.782
-     - 1.149 / 1.161 / 1.197
+     - 2395, 908
+     - 3.065 / 3.088 / 3.169
+     - 1.736 / 1.749 / 1.795
+     - 1.171 / 1.180 / 1.209
    * - south
      - 76
-     - 1266, 95
-     - 3.169 / 3.339 / 3.452
-     - 1.793 / 1.889 / 1.955
-     - 1.201 / 1.262 / 1.302
-   * - skew, all 5,075 flops
+     - 1282, 103
+     - 3.081 / 3.269 / 3.416
+     - 1.748 / 1.855 / 1.940
+     - 1.179 / 1.245 / 1.297
+   * - skew, all 5,111 flops
      -
      -
-     - 0.738
-     - 0.450
-     - 0.307
+     - 0.515
+     - 0.250
+     - 0.152
 
-At ss the west and east port registers are inside the window, with 15 ps to
-spare at the bottom (east) and 32 ps at the top (west), so the two edges
-together use 0.353 ns of the 0.4 ns window. The south core-half flops reach
-3.452 ns. They face no ``clk_core`` port, and their crossings are bounded from
-the launching clock pin, so the window, which balances port registers with
-the neighbours, does not bind them. They do show that the tree already runs
-past 3.4 ns in the strip.
+At ss the west and east port registers are inside the window, with 65 ps to
+spare at the bottom (east) and 17 ps at the top (west). Together the two
+edges use 0.318 ns of the 0.4 ns window. On S3, the routed database
+before the ECO stage, the east port registers started at 2.828 ns, below the
+window, and the root round's 0.23 ns brought them into it. With 17 ps left
+at the top, the root delay can grow by no more than that before the west
+edge leaves the window.
 
-The skew over all registers misses its 0.6 ns at ss with 0.738 ns, between
-lane 3's expander counters (earliest, 2.883 ns) and the scheduler's
-scoreboard (latest, 3.621 ns). Neither end is a port register, so the skew
-can be worked on without moving the port registers, but lifting the early end
-alone to the port registers' 3.015 ns would still leave 0.606 ns, so the
-scheduler's leaves must come down as well. The scheduler's block is also the
-one whose routing has not converged. The tt and ff figures are given for
-reference, since the window and the skew are specified at ss.
+The south core-half flops reach 3.416 ns. They face no ``clk_core`` port,
+and their crossings are bounded from the launching clock pin, so the window,
+which balances port registers with the neighbours, does not bind them. They
+do show that the tree runs past 3.4 ns in the strip.
+
+The skew over all registers is 0.515 ns at ss, inside its 0.6 ns, between
+``u_merger.vec_state[109]`` (earliest, 3.065 ns) and
+``g_lane[2].u_expander.config_word[23]`` (latest, 3.579 ns). The latest is
+not a port register, and the window does not apply to it. The tt and ff
+figures are given for reference, since the window and the skew are specified
+at ss.
 
 The Gray buses
 --------------
 
 Each lane exchanges a 5-bit Gray write pointer and a 5-bit Gray read pointer
 between its lane clock and ``clk_core``. Both halves of each elastic buffer
-sit in the capture strip at the lane's pins, so no Gray bus should cross a
-macro channel. The delay and spread below come from the Gray-bus report,
-from the launching clock pin to the first synchronizer flop, run by the risk
-report on the same database.
+sit in the capture strip at the lane's pins, and no Gray bus should need to
+cross a macro channel. The delay and spread below come from the Gray-bus
+report, from the launching clock pin to the first synchronizer flop, run by
+the risk report on the same database.
 
-.. list-table:: Gray buses, R4 routed database, sign-off parasitics of S1
+.. list-table:: Gray buses, run S7
    :header-rows: 1
-   :widths: 20 12 12 12 12 11 11 10
+   :widths: 20 10 10 10 10 10 10 20
 
    * - Bus
      - Delay, ss (ns)
@@ -423,86 +439,88 @@ report on the same database.
      - Spread, ff (ns)
      - Span (um)
      - Longest net (um)
-     - Channel
+     - Channel crossed
    * - lane 0 write
-     - 0.955
-     - 0.054
-     - 0.300
-     - 0.018
-     - 24.6
-     - 123.2
+     - 0.924
+     - 0.083
+     - 0.290
+     - 0.026
+     - 26.1
+     - 96.2
      - none
    * - lane 0 read
-     - 0.914
-     - 0.142
-     - 0.287
-     - 0.046
-     - 55.1
-     - 95.1
+     - 0.894
+     - 0.114
+     - 0.283
+     - 0.039
+     - 50.5
+     - 65.3
      - none
    * - lane 1 write
-     - 0.906
-     - 0.077
-     - 0.283
-     - 0.024
-     - 29.9
-     - 100.4
-     - none
-   * - lane 1 read
-     - 1.212
-     - 0.424
-     - 0.470
-     - 0.222
-     - 30.8
-     - 440.9
-     - none
-   * - lane 2 write
-     - 0.941
-     - 0.091
-     - 0.297
-     - 0.031
-     - 24.7
-     - 83.5
-     - none
-   * - lane 2 read
-     - 0.973
-     - 0.155
-     - 0.309
-     - 0.053
-     - 92.4
+     - 0.930
+     - 0.084
+     - 0.294
+     - 0.029
+     - 31.1
      - 105.9
      - none
+   * - lane 1 read
+     - 0.897
+     - 0.067
+     - 0.283
+     - 0.023
+     - 55.1
+     - 82.8
+     - none
+   * - lane 2 write
+     - 0.934
+     - 0.117
+     - 0.295
+     - 0.039
+     - 21.0
+     - 90.6
+     - none
+   * - lane 2 read
+     - 1.286
+     - 0.466
+     - 0.504
+     - 0.247
+     - 93.8
+     - 420.7
+     - south row, timing set high to lane 3 queue
    * - lane 3 write
-     - 0.924
-     - 0.091
-     - 0.289
-     - 0.028
-     - 28.8
-     - 100.2
+     - 0.879
+     - 0.058
+     - 0.279
+     - 0.021
+     - 24.7
+     - 63.5
      - none
    * - lane 3 read
-     - 0.904
-     - 0.088
-     - 0.285
-     - 0.029
-     - 62.2
-     - 78.7
+     - 0.917
+     - 0.083
+     - 0.291
+     - 0.030
+     - 79.2
+     - 100.5
      - none
 
-Every bus lies wholly in the capture strip and none crosses a channel. With
-the launch latency added and the capture latency taken off, the largest
-delay is 3.485 ns and the largest spread 0.422 ns, both on lane 1's read
-pointer at ss. The limits are 10 ns and 2.0 ns at both corners, so this risk
-has the most room of the five. The largest spread comes from one net: bit 3
-of lane 1's read pointer runs 441 um along the strip and arrives 0.42 ns
-after bit 0.
+Seven of the eight buses lie wholly in the capture strip. Lane 2's read
+pointer does not. Its route leaves the strip and enters the south-row
+channel between the high timing set and lane 3's queue, its longest net
+(421 um) is about four times that of any other bus, and it has the largest
+delay and spread of the eight at both corners. With the launch latency added
+and the capture latency taken off, the largest delay is 3.234 ns and the
+largest spread 0.471 ns, both on that bus at ss. The limits are 10 ns and
+2.0 ns at both corners, and every bus, this one included, is well inside
+them.
 
 What this analysis leaves out
 -----------------------------
 
 * Scan shift is not analysed here. The clock report covers its hold.
+* The vector bus, the issue decision, the timing-set read and the Gray buses
+  are timed at ss and ff only, and the clock insertion also at tt.
 * Only the worst path of each stage is listed. The report files hold the
   path ends and locations that the tables summarize.
 * Every SRAM figure rests on typical-only views and is an estimate.
-* All figures are on R4, whose routing has not converged. The run must be
-  repeated on the release database before any of them is quoted as final.
