@@ -39,6 +39,38 @@ either side. The chip's tree should deliver ``clk_core`` to the block's pin
 with that in mind. The four ``rclkN`` come from the pin electronics, 1 to
 50 MHz, asynchronous to ``clk_core`` and to each other.
 
+In run S7 the clock report measures these insertions at the slow corner,
+from the clock pin to the registers' clock pins:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Registers
+     - Count
+     - Insertion, min / mean / max (ns)
+   * - descriptor and completion ports, west edge
+     - 130
+     - 3.140 / 3.198 / 3.383
+   * - vector ports, east edge
+     - 137
+     - 3.065 / 3.088 / 3.169
+   * - every ``clk_core`` register (skew 0.515 ns)
+     - 5,111
+     - 3.065 / 3.236 / 3.579
+   * - ``rclk0`` capture registers
+     - 256
+     - 1.453 / 1.464 / 1.473
+   * - ``rclk1`` capture registers
+     - 256
+     - 1.393 / 1.405 / 1.416
+   * - ``rclk2`` capture registers
+     - 256
+     - 1.368 / 1.376 / 1.382
+   * - ``rclk3`` capture registers
+     - 256
+     - 1.395 / 1.415 / 1.428
+
 In scan test ``test_mode`` is 1 and every flop of the block is on
 ``clk_core``. ``test_mode`` may change only while every reset is asserted,
 because it switches the lane clock muxes between unrelated clocks.
@@ -259,11 +291,12 @@ Hand-off status
 ---------------
 
 ``make handoff`` builds the views from the routed database after its ECO
-stages (the flow variant ``eco``). In run S5 that database is routed to zero
-violations and is clean in DRC, LVS and antennas, with setup and hold met
-at every corner in both modes. It is not signed off, because the slew and
-capacitance misses at ss listed in the README still stand, and the views
-will move when they are repaired. The outline, pins and pin order are those
-of the placed database and are not expected to change. SRAM timing in the
+stages (the flow variant ``eco``). In run S7 that database is routed to zero
+violations and is clean in DRC, LVS and antennas, with setup, hold, slew and
+capacitance met at every corner in both modes, and sign-off gives ``SIGNOFF
+PASS``. S7 reused the flow stages of an earlier clean checkout with the same
+flow inputs, and the release waits for one uninterrupted ``make signoff`` of
+the released commit. The outline,
+pins and pin order are those of the placed database. SRAM timing in the
 Liberty views and the port summary rests on the kit's typical-only SRAM
 views, scaled to each corner, so those figures are estimates.

@@ -1,0 +1,98 @@
+Ullswater-PAE 1.0 release notes
+===============================
+
+Release 1.0 hands ``ullswater_pae``, the arbitration engine of one 64-pin
+quadrant, to chip integration as a hardened sky130hd block at 83.3 MHz with
+six SRAM macros. Its content is that of commit a072b5c, which run S7 built
+and signed off: ``make signoff`` in a clean checkout with an empty home
+folder gave ``SIGNOFF PASS`` with 28 checks passed and nothing pending, and
+every one of the project's own checks passed. Later commits change
+documents and run records only.
+
+Release 1.0 is not tagged yet. S7 reused the flow stages up to the routed
+base database from S6, a clean checkout of commit 83722d4, whose flow
+inputs are the same. The tag ``v1.0`` goes on the released commit once one
+uninterrupted ``make signoff`` of it from a clean checkout gives these
+figures again, compared line by line in runs/runs.rst.
+
+What is delivered
+-----------------
+
+``make handoff`` writes every view into ``build/handoff`` with a manifest
+of checksums.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View
+     - Contents
+   * - GDS and abstract LEF
+     - the routed block, pins on their edges, met1 to met4 obstructions,
+       supply pins on met5
+   * - netlists
+     - with and without physical cells
+   * - Liberty
+     - one view each at ss, tt and ff, compared with the port summary
+   * - SPEF
+     - sign-off's extraction at each corner
+   * - SDC
+     - ``func`` and ``shift``, resolved so that no procedure of the sign-off
+       tool is needed, each read back into a fresh timing session
+   * - port timing summary
+     - setup and hold slack of every interface at each corner
+   * - scan description
+     - each chain's ports, length and order, the lockup latches and the
+       shift conditions
+
+The documents that go with it are the specification, the interface
+document, the integration notes, the verification plan and the sign-off
+analysis of the known risks.
+
+Sign-off figures
+----------------
+
+Every figure is from S7. The README's target table gives the full list.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Specification
+     - S7
+   * - setup at ss, func and shift
+     - 0
+     - +0.072 ns, +21.90 ns
+   * - hold at ff, func and shift
+     - 0
+     - +0.021 ns, +0.021 ns
+   * - clk_core insertion at the port registers
+     - 3.0 to 3.4 ns
+     - 3.065 to 3.383 ns
+   * - clk_core skew over all registers
+     - 0.6 ns
+     - 0.515 ns
+   * - Gray buses, worst delay and spread
+     - 10 ns, 2.0 ns
+     - 1.29 ns, 0.47 ns
+   * - static IR drop
+     - 3% per rail
+     - 0.32%
+   * - die
+     - 1.5:1, at most 4,190,000 um2
+     - 2481.7 x 1661.9 um
+   * - power, workload at tt
+     - none
+     - 84.5 mW
+
+Known limits
+------------
+
+SRAM timing and power rest on the kit's typical-only views, scaled to each
+corner, so every figure that involves an SRAM is an estimate. Setup at ss
+(+0.072 ns on the lane 0 queue's head-take path), hold at ff (+0.021 ns)
+and the top of the port window (3.383 ns against 3.4) are met with little
+margin. The block holds about 29,000 synthesized cells where the
+requirements expected about 35,000, because the plan's units at full size
+need no more (Ullswater-PAE specification, Scoreboard size).

@@ -14,57 +14,63 @@ six SRAM macros.
 
 ![Routed layout](runs/routed.png)
 
-The picture is the routed database of run S3, drawn by `make picture`
+The picture is the routed database of run S7, drawn by `make picture`
 (scripts/layout_boxes.tcl and scripts/layout_picture.py), with standard cells coloured by
 unit: scheduler purple, ingress cyan, expanders blue, lane queues brown,
 deskew red, capture green, merger orange; SRAM data pins red, control pins
 blue; soft blockages hatched.
 
-**Status: not signed off.** `make signoff` builds the block from its RTL to
-the GDS, with the detailed router run to zero violations and an ECO stage on
-the routed database, and runs every check. On the ECO database (run S5)
-routing, DRC, LVS, antennas, setup, hold, clock slew, IR drop and every
-functional check pass: `SIGNOFF OPEN`, 28 checks passed, with only the slew
-and capacitance misses at ss in `signoff/pending` (see Open). The block is
-one level, so its own timing is flat timing.
+**Status: signed off in run S7 (`SIGNOFF PASS`), with one caveat below.**
+`make signoff` builds the block from its RTL to
+the GDS, with the detailed router run to zero violations and an ECO stage
+on the routed database (a slew and capacitance round, then a root-delay
+and antenna round), and runs every check. In run S7, `make signoff` in a
+clean checkout with an empty home folder, sign-off gave `SIGNOFF PASS`
+with 28 checks passed and `signoff/pending` empty, and every one of the
+project's own checks passed. The caveat: S7 reused the flow stages up to
+the routed base database from S6, a clean checkout of commit 83722d4
+with the same flow inputs, so one uninterrupted run of the whole of `make
+signoff` on the current commit has not been made yet (see Open). The block
+is one level, so its own timing is flat timing.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Vector fill, sustained workload | 1000 per mille | 1000 | S3 bench |
-| Queue head to vector port | at most 9 cycles | 5 (6 with a dependency) | S3 bench, worst over all runs |
-| Ready to resume | at most 7 cycles | 6 | S3 bench, worst over all runs |
+| Vector fill, sustained workload | 1000 per mille | 1000 | S7 bench |
+| Queue head to vector port | at most 9 cycles | 5 (6 with a dependency) | S7 bench, worst over all runs |
+| Ready to resume | at most 7 cycles | 6 | S7 bench, worst over all runs |
 | Issue decision | one cycle | one cycle from registered inputs | RTL, pipeline model |
-| Setup at ss, both modes | 0 | +0.168 ns in func, +21.90 ns in shift | S5 |
-| Hold at ff, both modes | 0 | +0.020 ns in func and in shift | S5 |
-| Port budgets | as specified | every interface met at ss and ff, worst setup 3.177 ns, worst hold 0.020 ns | port timing on S5 |
-| Starting utilization | 46% | 46.05% | floorplan check on S3's placement |
-| Outline | 1.5:1, wider than tall, die at most 4,190,000 um2 | die 2481.7 x 1661.9 um (4,124,387 um2), core 2461.5 x 1640.2 um | S5 |
-| Cells | about 35,000 in the requirements, about 29,000 in the corrected plan | 28,693 synthesized at SCOREBOARD_DEPTH 48 | S3 synthesis |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | S5 |
-| RTL coverage | 90% of lines and branches | 99.6% of lines, 96.5% of branches | S5 |
-| Gray-bus delay and spread | under 10 ns and 2.0 ns | all 16 buses, at most 1.29 ns and 0.47 ns | Gray report on S5 |
-| clk_core insertion at port registers | 3.0 to 3.4 ns | 3.074 to 3.392 ns | clock report on S5 |
-| clk_core skew | 0.6 ns | 0.512 ns over all 5,111 registers | clock report on S5 |
-| Lane clock insertion and skew | under 3.0 ns, 0.5 ns | 1.366 to 1.472 ns, at most 0.032 ns | clock report on S5 |
-| Scan shift hold | 0 | +0.192 ns at ss, +0.020 ns at ff | clock report on S5 |
-| Static IR drop | 3% per rail | 0.32% on VSS, 0.31% on VDD | S5 |
-| Power, workload at tt | none | 84.5 mW (SRAMs at 4 mW each) | S5 |
-| Global routing | no overflow | 0 overflow | S3 |
-| Detailed routing | no violations | 0, after eight passes | S3 |
-| DRC, LVS | clean | clean | S5 |
-| Antennas | clean | clean (one net repaired by the ECO stage) | S5 |
-| Slew and capacitance at every corner | the kit's limits, 1.5 ns at SRAM pins | 210 slew and 16 capacitance misses at ss, none at tt and ff (see Open) | S5 |
+| Setup at ss, both modes | 0 | +0.072 ns in func, +21.90 ns in shift | S7 |
+| Hold at ff, both modes | 0 | +0.021 ns in func and in shift | S7 |
+| Port budgets | as specified | every interface met at ss and ff, worst setup 3.155 ns, worst hold 0.025 ns | port timing on S7 |
+| Starting utilization | 46% | 46.05% | floorplan check on S7 |
+| Outline | 1.5:1, wider than tall, die at most 4,190,000 um2 | die 2481.7 x 1661.9 um (4,124,387 um2), core 2461.5 x 1640.2 um | S7 |
+| Cells | about 35,000 in the requirements, about 29,000 in the corrected plan | 28,687 synthesized at SCOREBOARD_DEPTH 48, 35,248 placed with taps, buffers and the tree | S7 |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | S7 |
+| RTL coverage | 90% of lines and branches | 99.6% of lines, 96.5% of branches | S7 |
+| Gray-bus delay and spread | under 10 ns and 2.0 ns | all 16 buses, at most 1.29 ns and 0.47 ns | Gray report on S7 |
+| clk_core insertion at port registers | 3.0 to 3.4 ns | 3.065 to 3.383 ns | clock report on S7 |
+| clk_core skew | 0.6 ns | 0.515 ns over all 5,111 registers | clock report on S7 |
+| Lane clock insertion and skew | under 3.0 ns, 0.5 ns | 1.367 to 1.473 ns, at most 0.033 ns | clock report on S7 |
+| Scan shift hold | 0 | +0.189 ns at ss, +0.021 ns at ff | clock report on S7 |
+| Static IR drop | 3% per rail | 0.32% on VSS, 0.31% on VDD | S7 |
+| Power, workload at tt | none | 84.5 mW (SRAMs at 4 mW each) | S7 |
+| Global routing | no overflow | 0 overflow | S3, the same routing as S6 |
+| Detailed routing | no violations | 0, after eight passes of the ECO stage's reroute | S7 |
+| DRC, LVS | clean | clean | S7 |
+| Antennas | clean | clean | S7 |
+| Slew and capacitance at every corner | the kit's limits, 1.5 ns at SRAM pins | no miss; worst slew 1.148 ns at ss | S7 |
 
-Runs are named in [runs/runs.rst](runs/runs.rst). S3 is `make signoff` in a
-working tree of commit 8f9efb2's flow and RTL (the RTL of commit 223b431), S4
-is `signoff run --record` on its database, and S5 is the sign-off step of
-`make signoff` (with `--record`) on that database after the ECO stage of
-commit 1f15354. The clock, Gray-bus and port figures come from the
-project's own scripts on the extracted parasitics of the run named. SRAM
-timing and power rest on the kit's typical-only views, so every figure that
-involves an SRAM is an estimate.
+Runs are named in [runs/runs.rst](runs/runs.rst). S6 is `make signoff` in
+a clean checkout of commit 83722d4 with an empty home folder, and S7 is
+`make signoff` in a clean checkout of commit a072b5c with the same home
+rule, over S6's flow stages up to the routed base database (no input of
+those stages differs between the two commits). S7 ran with `--record`, so
+runs/signoff.csv holds its figures. The clock, Gray-bus and port figures
+come from the project's own scripts on the extracted parasitics of the run
+named. SRAM timing and power rest on the kit's typical-only views, so every
+figure that involves an SRAM is an estimate.
 
 ## Closed and open
 
@@ -75,9 +81,10 @@ design review table with the findings on the first full pass
 self-checking testbench (doc/verification.rst), the integration notes
 (doc/integration.rst), constraints for both modes, the flow to a routed GDS
 with the floorplan, power grid, scan chains, clock trees, SRAM interface
-registers and spare cells of the plan, the hand-off views (`make handoff`),
-the analysis of the known risks (doc/risk_analysis.rst, `make risk-report`)
-and `make signoff`. CI runs the bench, coverage and mutants, the flow through
+registers and spare cells of the plan, the ECO stage on the routed
+database, the hand-off views (`make handoff`), the analysis of the known
+risks on S7 (doc/risk_analysis.rst, `make risk-report`), `make signoff` and
+the closure to `SIGNOFF PASS` (runs/closure.rst). CI runs the bench, coverage and mutants, the flow through
 placement, `signoff run --early` and the floorplan check.
 
 **RTL freeze.** The RTL was frozen at commit efdce62. Commit 223b431 changed
@@ -87,22 +94,29 @@ scoreboard's lane counts fanned out to all 48 entries. The entries now count
 distances, with every port cycle-exact to efdce62 (an induction proof at
 depth 48, runs/closure.rst). The RTL is frozen again at 223b431.
 
-Open. The first item stands in `signoff/pending` with its figure; the
-others are weaknesses and unfinished work, not misses:
+Open. Nothing stands in `signoff/pending`. These are weaknesses and
+unfinished work:
 
-- slew at ss on 210 pins over 1.5 ns (worst 2.21 ns at the timing-set
-  SRAMs' `din0[12]`) and capacitance on 16 pins (worst 227.9 fF against
-  198.7), which the flow repairs on global-route estimates only;
-- the margin of the port window is thin: the descriptor and completion
-  registers reach 3.392 ns against 3.4, because extraction runs about
-  0.2 ns faster than the tree step's estimates and the ECO stage's root
-  buffer (0.23 ns) makes up the difference;
-- the hold-repair round (`make eco ECO_ROUNDS=hold`, flow/scripts/eco_hold.tcl)
-  stopped on S3 with DRT-1231, a pin without an access point, and is not
-  part of `make signoff` yet. Hold at ff passes without it, by 20 ps;
-- S5 was built in a working tree, from the clock tree on, and its ECO
-  round ran at 6 threads where `make signoff` runs 8; a clean-checkout
-  `make signoff` of the landed commit has not been run.
+- the release: S7's verdict comes from a clean checkout that reused S6's
+  flow stages, so one uninterrupted `make signoff` of the current commit
+  from a clean checkout, its comparison with this file line by line, the
+  release notes' final form (doc/release_notes.rst) and the tag `v1.0` are
+  still to come. The flow stages have been repeatable so far: S6 gave S3's
+  netlist and S5's sign-off figures exactly;
+- setup at ss is thin: +0.072 ns from `u_scheduler.entry_valid[39]` to
+  `g_lane[0].u_queue.read_pointer[7]`, the queue's head-take path. It was
+  +0.168 ns before the slew round, whose full reroute moved it;
+- hold at ff is thin too, +0.021 ns from the scheduler's lane 2 word
+  register into `g_lane[2].u_expander.config_word[21]`, and the hold-repair
+  round (`make eco
+  ECO_ROUNDS=hold`, flow/scripts/eco_hold.tcl) is still not part of
+  `make signoff`: on S3 it stopped with DRT-1231 and it has not run since;
+- the port window margin is thin: the descriptor and completion registers
+  reach 3.383 ns against 3.4, and the vector registers start at 3.065 ns
+  against 3.0;
+- the slew and capacitance round computes pin access only after its change,
+  so the router reroutes the whole design (67 minutes at 8 threads in S7);
+  with pin access first it left 603 violations at resized cells.
 
 The requirements sized the block at about 35,000 cells. The RTL implements
 every unit of the plan at full size, and at the largest accepted scoreboard
@@ -131,7 +145,7 @@ sky130A PDK in `$PDK_ROOT` with `sky130_fd_sc_hd` and `sky130_sram_macros`.
 | `make picture` | the layout picture of the final database |
 | `make check-floorplan` | utilization, keep-outs, pin sides, macro orientation, supplies, routing layers and scan chains on the placed database |
 | `make checks` | scan shift simulation, four-state check, Gray-bus, clock and port timing reports, known-risk figures |
-| `make eco` | ECO stages on the routed database (`ECO_ROUNDS`: hold repair, root delay and antenna diodes), as a flow variant |
+| `make eco` | ECO stages on the routed database (`ECO_ROUNDS`: slew and capacitance repair, root delay and antenna diodes, hold repair), as a flow variant |
 | `make route-pictures` | router markers and global-route usage by layer for one flow variant, in `runs/` |
 | `make check-faults` | each of the project's own checks on its deliberate bad input |
 | `make model` | the two Murphi models of the ordering protocol |
