@@ -166,7 +166,7 @@ to a cache folder if you like.
 | `flow/` | ORFS settings and Tcl hooks (floorplan, grid, scan, clock) |
 | `scripts/` | the project's own checks and the layout picture |
 | `signoff/` | sign-off configuration, locked limits, pending items |
-| `doc/` | specification, interface, design review, ordering model, verification, integration notes |
+| `doc/` | specification, interface, design review, ordering model, verification, integration notes, risk analysis, release notes |
 | `runs/` | run table, run records, layout pictures |
 
 Each figure in this file names the run that made it, and each run record
