@@ -405,3 +405,12 @@ one uninterrupted ``make signoff`` of its commit, since its flow stages
 came from S6. The flow stages have repeated exactly so far (S3 and S6 gave
 the same netlist), and the round itself was run only once on the base
 database.
+
+The hold round was tried once more, in a working tree on a copy of S7's
+database at 4 threads. By its own extraction (the platform's typical rules)
+hold at ff was +0.010 ns in both modes before it and +0.052 ns after 15
+hold buffers, and then the router stopped on the same pin as on S3
+(``[ERROR DRT-1231] Pin g_lane\[2\].u_expander.remaining\[8\]$_DFF_PN0_/RESET_B
+does not have access point``). The round still computes pin access before
+its change. It stays out of ``make signoff``, and the next step is to give it
+the electrical round's order, pin access after the change.

@@ -110,7 +110,8 @@ unfinished work:
   register into `g_lane[2].u_expander.config_word[21]`, and the hold-repair
   round (`make eco
   ECO_ROUNDS=hold`, flow/scripts/eco_hold.tcl) is still not part of
-  `make signoff`: on S3 it stopped with DRT-1231 and it has not run since;
+  `make signoff`: on S3 and again on a copy of S7 its router stopped with
+  DRT-1231, because it still computes pin access before its change;
 - the port window margin is thin: the descriptor and completion registers
   reach 3.383 ns against 3.4, and the vector registers start at 3.065 ns
   against 3.0;
