@@ -84,8 +84,9 @@ with the floorplan, power grid, scan chains, clock trees, SRAM interface
 registers and spare cells of the plan, the ECO stage on the routed
 database, the hand-off views (`make handoff`), the analysis of the known
 risks on S7 (doc/risk_analysis.rst, `make risk-report`), `make signoff` and
-the closure to `SIGNOFF PASS` (runs/closure.rst). CI runs the bench, coverage and mutants, the flow through
-placement, `signoff run --early` and the floorplan check.
+the closure to `SIGNOFF PASS` (runs/closure.rst). CI runs the bench,
+coverage and mutants, the flow through placement, `signoff run --early` and
+the floorplan check.
 
 **RTL freeze.** The RTL was frozen at commit efdce62. Commit 223b431 changed
 the scheduler after freeze, for a reason from a report: R4's router markers
@@ -108,9 +109,8 @@ unfinished work:
   +0.168 ns before the slew round, whose full reroute moved it;
 - hold at ff is thin too, +0.021 ns from the scheduler's lane 2 word
   register into `g_lane[2].u_expander.config_word[21]`, and the hold-repair
-  round (`make eco
-  ECO_ROUNDS=hold`, flow/scripts/eco_hold.tcl) is still not part of
-  `make signoff`: on S3 and again on a copy of S7 its router stopped with
+  round (`make eco ECO_ROUNDS=hold`, flow/scripts/eco_hold.tcl) is still
+  not part of `make signoff`: on S3 and again on a copy of S7 its router stopped with
   DRT-1231, because it still computes pin access before its change;
 - the port window margin is thin: the descriptor and completion registers
   reach 3.383 ns against 3.4, and the vector registers start at 3.065 ns
