@@ -3,8 +3,8 @@
 ECO_SOURCE ?= base
 ECO_VARIANT ?= eco
 # Each round is flow/scripts/eco_NAME.tcl, which reads PAE_ECO_INPUT and writes PAE_ECO_OUTPUT. They run in
-# this order on the source's 6_final.odb. The hold round (eco_hold.tcl) is left out: on run S3 its router stopped
-# on a pin without an access point (DRT-1231).
+# this order on the source's 6_final.odb. The hold round (eco_hold.tcl) is left out until a full run includes it:
+# it routed clean on a copy of S7 once pin access came after its change.
 ECO_ROUNDS ?= electrical root
 # Slew and capacitance margin of the electrical round, in percent
 ECO_DRV_MARGIN ?= 20

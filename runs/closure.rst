@@ -411,6 +411,12 @@ database at 4 threads. By its own extraction (the platform's typical rules)
 hold at ff was +0.010 ns in both modes before it and +0.052 ns after 15
 hold buffers, and then the router stopped on the same pin as on S3
 (``[ERROR DRT-1231] Pin g_lane\[2\].u_expander.remaining\[8\]$_DFF_PN0_/RESET_B
-does not have access point``). The round still computes pin access before
-its change. It stays out of ``make signoff``, and the next step is to give it
-the electrical round's order, pin access after the change.
+does not have access point``). The round computed pin access before its
+change. With the electrical round's order, pin access after the change, it
+was run again on the same copy at 8 threads: 21 delay cells (``dlygate4sd3_1``
+on capture lane 1's inputs, lane 3's queue pointers and SRAM address, lane
+2's expander configuration word and ``scan_in[6]``), the router through the
+whole design from 17,815 violations to none in eight passes, and hold at ff
+from +0.010 to +0.052 ns in func and to +0.051 ns in shift by its own
+extraction, in 43 minutes. Sign-off has not been run on that database, and
+the round stays out of ``make signoff`` until a full run includes it.

@@ -23,22 +23,13 @@ proc source_hook {variable} {
     }
 }
 
+source [file join [file dirname [info script]] eco_routing.tcl]
+
 # Filler removal and global routing, ready for incremental routing
-# Pin access is computed afresh first, as the flow's global routing step does: without it the router stopped on
-# run S3 at a pin that it found no access point for (DRT-1231).
+# Pin access waits until after the change: computed before it, the router stopped on runs S3 and S7 at a pin
+# that it found no access point for (DRT-1231), as in the electrical round's first trials.
 proc prepare_routing {} {
-    remove_fillers
-    source_hook FASTROUTE_TCL
-    source_hook PRE_GLOBAL_ROUTE_TCL
-    set arguments {}
-    foreach {variable option} {dbProcessNode -db_process_node VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer
-                               VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer} {
-        if {[info exists ::env($variable)] && $::env($variable) ne ""} {
-            lappend arguments $option $::env($variable)
-        }
-    }
-    pin_access {*}$arguments
-    global_route -start_incremental
+    eco_open_routing later
 }
 
 # Parasitics of one session, as decided by the parent: "spef FILE" or "global_route"
@@ -465,6 +456,7 @@ step_done "legalisation"
 
 # Incremental routing
 # Wires of every net on a changed cell are destroyed, so that the router connects the moved pins afresh.
+eco_pin_access
 set touched [changed_nets]
 dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} {

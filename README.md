@@ -110,8 +110,9 @@ unfinished work:
 - hold at ff is thin too, +0.021 ns from the scheduler's lane 2 word
   register into `g_lane[2].u_expander.config_word[21]`, and the hold-repair
   round (`make eco ECO_ROUNDS=hold`, flow/scripts/eco_hold.tcl) is still
-  not part of `make signoff`: on S3 and again on a copy of S7 its router stopped with
-  DRT-1231, because it still computes pin access before its change;
+  not part of `make signoff`. With pin access after its change it routed
+  clean on a copy of S7 (21 delay cells, its own ff hold +0.010 to +0.052
+  ns), but sign-off has not been run on that database;
 - the port window margin is thin: the descriptor and completion registers
   reach 3.383 ns against 3.4, and the vector registers start at 3.065 ns
   against 3.0;
