@@ -285,8 +285,9 @@ last shows the result.
      - A hold-repair stage on the routed database loads each mode in turn
        and repairs hold at ff with the flow's margin.
      - ``flow/scripts/eco_hold.tcl``: on a copy of R4, ff hold +0.0505 ns
-       in func and +0.0499 ns in shift; not yet in ``make signoff`` (it
-       stopped on DRT-1231 on S3)
+       in func and +0.0499 ns in shift; on a copy of S7, with pin access
+       after the change, routed clean with 21 delay cells; not yet in
+       ``make signoff``. S7 meets hold without it (+0.021 ns in both modes)
    * - F8
      - The router stops after three passes and the antenna repair after
        detailed routing is skipped.
