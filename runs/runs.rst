@@ -260,7 +260,8 @@ placement 807 s beside it, early checks 142 s, floorplan checks 34 s,
 819 s beside it, early checks 127 s, floorplan checks 99 s, 14 of 14
 passed. CI7 ran it on commit 05b3d26, the S5 records: 14 of 14 passed. CI8
 ran it on commit a072b5c, the commit of S7: 14 of 14 passed. CI9 ran it
-on commit d933da9, the S7 records: 14 of 14 passed.
+on commit d933da9, the S7 records: 14 of 14 passed. CI10 ran it on commit
+c22741e, with the hold round's change: 14 of 14 passed.
 
 The RTL is frozen at commit efdce62, the RTL of every run from P3 on. The
 reports of S1 call for no RTL change: the setup misses and the clock skew
