@@ -39,8 +39,9 @@ either side. The chip's tree should deliver ``clk_core`` to the block's pin
 with that in mind. The four ``rclkN`` come from the pin electronics, 1 to
 50 MHz, asynchronous to ``clk_core`` and to each other.
 
-In run S7 the clock report measures these insertions at the slow corner,
-from the clock pin to the registers' clock pins:
+In runs S7 and S8, which give the same figures, the clock report measures
+these insertions at the slow corner, from the clock pin to the registers'
+clock pins:
 
 .. list-table::
    :header-rows: 1
@@ -295,8 +296,12 @@ stages (the flow variant ``eco``). In run S7 that database is routed to zero
 violations and is clean in DRC, LVS and antennas, with setup, hold, slew and
 capacitance met at every corner in both modes, and sign-off gives ``SIGNOFF
 PASS``. S7 reused the flow stages of an earlier clean checkout with the same
-flow inputs, and the release waits for one uninterrupted ``make signoff`` of
-the released commit. The outline,
+flow inputs. Run S8, one uninterrupted ``make signoff`` of the released
+commit c287db9 from a clean checkout with an empty home folder, built the
+same database again (the base netlist, the router's counts, sign-off's
+record, the clock, Gray-bus, port and risk reports and the layout picture
+all equal to S7's) and gave ``SIGNOFF PASS``; release 1.0 carries the views
+that ``make handoff`` wrote in S8. The outline,
 pins and pin order are those of the placed database. SRAM timing in the
 Liberty views and the port summary rests on the kit's typical-only SRAM
 views, scaled to each corner, so those figures are estimates.

@@ -3,23 +3,27 @@ Ullswater-PAE 1.0 release notes
 
 Release 1.0 hands ``ullswater_pae``, the arbitration engine of one 64-pin
 quadrant, to chip integration as a hardened sky130hd block at 83.3 MHz with
-six SRAM macros. Its content is that of commit a072b5c, which run S7 built
-and signed off: ``make signoff`` in a clean checkout with an empty home
-folder gave ``SIGNOFF PASS`` with 28 checks passed and nothing pending, and
-every one of the project's own checks passed. Later commits change
-documents and run records only.
-
-Release 1.0 is not tagged yet. S7 reused the flow stages up to the routed
-base database from S6, a clean checkout of commit 83722d4, whose flow
-inputs are the same. The tag ``v1.0`` goes on the released commit once one
-uninterrupted ``make signoff`` of it from a clean checkout gives these
-figures again, compared line by line in runs/runs.rst.
+six SRAM macros. The released commit is c287db9, tagged ``v1.0``. Run S8,
+the release run, is ``make signoff`` of that commit in one uninterrupted
+run, from a clean checkout with an empty home folder and an empty build
+folder: it gave ``SIGNOFF PASS`` with 28 checks passed and nothing
+pending, and every one of the project's own checks passed. Its figures
+equal those of run S7, the first ``SIGNOFF PASS``, line by line (runs
+record "Routing closure", section "The release run (S8)"). The design
+content of c287db9 is that of commit a072b5c, which S7 built; the commits
+between them change documents, run records and the hold round's script,
+which ``make signoff`` does not run. Later commits change documents and
+run records only.
 
 What is delivered
 -----------------
 
 ``make handoff`` writes every view into ``build/handoff`` with a manifest
-of checksums.
+of checksums. The manifest of S8's views is kept in
+``runs/S8_handoff_manifest.txt``; a rebuild of the released commit at the
+flow's thread counts is expected to give the same checksums, since S8
+repeated the base netlist of S6 and S7, the router's counts and the figures exactly, but only S8's
+views were checksummed this way.
 
 .. list-table::
    :header-rows: 1
@@ -52,7 +56,7 @@ analysis of the known risks.
 Sign-off figures
 ----------------
 
-Every figure is from S7. The README's target table gives the full list.
+Every figure is from S8, and each equals S7's. The README's target table gives the full list.
 
 .. list-table::
    :header-rows: 1
@@ -60,7 +64,7 @@ Every figure is from S7. The README's target table gives the full list.
 
    * - Figure
      - Specification
-     - S7
+     - S8
    * - setup at ss, func and shift
      - 0
      - +0.072 ns, +21.90 ns

@@ -33,7 +33,10 @@ fails when any figure cannot be found or read. The three outputs of S7 are
 kept in ``runs/S7_risks_ss_100C_1v60.txt``,
 ``runs/S7_risks_tt_025C_1v80.txt`` and ``runs/S7_risks_ff_n40C_1v95.txt``,
 and each of them ends with the report's statement that every figure was
-found and read.
+found and read. Run S8, the release run (one uninterrupted ``make signoff``
+of commit c287db9 from a clean checkout), wrote the three outputs again
+byte for byte the same (compared with ``diff``), so every figure below is
+also S8's.
 
 The constraints are the committed functional SDC. It times the SRAM arcs at
 the kit's ratio for the corner, and the report reads the derates back from

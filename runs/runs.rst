@@ -240,6 +240,16 @@ stage reached.
      - 0
      - 0 (ECO reroute)
      - 35,248 placed cells, 355,054 um2
+   * - S8
+     - clean checkout of commit c287db9, empty home folder, the release run
+     - the whole of ``make signoff`` in one uninterrupted run, ``--record``,
+       ``SIGNOFF PASS``
+     - +0.072
+     - 0.00
+     - +0.021
+     - 0
+     - 0 (ECO reroute)
+     - 35,248 placed cells, 355,054 um2
 
 CI1 is the continuous-integration script run on a clean clone of commit
 46c0b0b with an empty home folder: lock, design, bench and mutants in 213 s
@@ -278,10 +288,12 @@ S1 is the first full sign-off run, on the R4 database of commit 951cfed,
 with ``--record``. Its WNS, TNS and hold figures are sign-off's, with
 parasitics extracted at each corner. S2 is ``make signoff`` on a clean
 clone of the same commit: the same final database, ``SIGNOFF OPEN`` with
-every miss on the pending list. S6 and S7 are recorded in "Routing closure
-(V1 to V3, S3)": S6 repeated S3 and S5 from a clean checkout, and S7 is
-the first run that gives ``SIGNOFF PASS``. The WNS, TNS and hold figures of
-S6 and S7 are sign-off's.
+every miss on the pending list. S6, S7 and S8 are recorded in "Routing
+closure (V1 to V3, S3)": S6 repeated S3 and S5 from a clean checkout, S7 is
+the first run that gives ``SIGNOFF PASS``, and S8 is the release run, the
+whole of ``make signoff`` of commit c287db9 without reused stages, whose
+verdict and figures equal S7's. The WNS, TNS and hold figures of S6 to S8
+are sign-off's.
 
 The records beside this table are "First placement (P1 to P3)", "First
 clock tree (C1)", "The project's own checks on C1 and their bad inputs",

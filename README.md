@@ -14,60 +14,59 @@ six SRAM macros.
 
 ![Routed layout](runs/routed.png)
 
-The picture is the routed database of run S7, drawn by `make picture`
+The picture is the routed database of runs S7 and S8 (the same picture), drawn by `make picture`
 (scripts/layout_boxes.tcl and scripts/layout_picture.py), with standard cells coloured by
 unit: scheduler purple, ingress cyan, expanders blue, lane queues brown,
 deskew red, capture green, merger orange; SRAM data pins red, control pins
 blue; soft blockages hatched.
 
-**Status: signed off in run S7 (`SIGNOFF PASS`), with one caveat below.**
-`make signoff` builds the block from its RTL to
-the GDS, with the detailed router run to zero violations and an ECO stage
-on the routed database (a slew and capacitance round, then a root-delay
-and antenna round), and runs every check. In run S7, `make signoff` in a
-clean checkout with an empty home folder, sign-off gave `SIGNOFF PASS`
-with 28 checks passed and `signoff/pending` empty, and every one of the
-project's own checks passed. The caveat: S7 reused the flow stages up to
-the routed base database from S6, a clean checkout of commit 83722d4
-with the same flow inputs, so one uninterrupted run of the whole of `make
-signoff` on the current commit has not been made yet (see Open). The block
-is one level, so its own timing is flat timing.
+**Status: release 1.0, signed off in run S8 (`SIGNOFF PASS`), tag `v1.0`
+on commit c287db9.** `make signoff` builds the block from its RTL to the
+GDS, with the detailed router run to zero violations and an ECO stage on
+the routed database (a slew and capacitance round, then a root-delay and
+antenna round), and runs every check. S8, the release run, is the whole of
+`make signoff` of commit c287db9 in one uninterrupted run, in a clean
+checkout with an empty home folder: sign-off gave `SIGNOFF PASS` with 28
+checks passed and `signoff/pending` empty, and every one of the project's
+own checks passed. Its figures equal S7's line by line (runs/closure.rst,
+"The release run (S8)"). Later commits change documents and run records
+only. The block is one level, so its own timing is flat timing.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Vector fill, sustained workload | 1000 per mille | 1000 | S7 bench |
-| Queue head to vector port | at most 9 cycles | 5 (6 with a dependency) | S7 bench, worst over all runs |
-| Ready to resume | at most 7 cycles | 6 | S7 bench, worst over all runs |
+| Vector fill, sustained workload | 1000 per mille | 1000 | S8 bench |
+| Queue head to vector port | at most 9 cycles | 5 (6 with a dependency) | S8 bench, worst over all runs |
+| Ready to resume | at most 7 cycles | 6 | S8 bench, worst over all runs |
 | Issue decision | one cycle | one cycle from registered inputs | RTL, pipeline model |
-| Setup at ss, both modes | 0 | +0.072 ns in func, +21.90 ns in shift | S7 |
-| Hold at ff, both modes | 0 | +0.021 ns in func and in shift | S7 |
-| Port budgets | as specified | every interface met at ss and ff, worst setup 3.155 ns, worst hold 0.025 ns | port timing on S7 |
-| Starting utilization | 46% | 46.05% | floorplan check on S7 |
-| Outline | 1.5:1, wider than tall, die at most 4,190,000 um2 | die 2481.7 x 1661.9 um (4,124,387 um2), core 2461.5 x 1640.2 um | S7 |
-| Cells | about 35,000 in the requirements, about 29,000 in the corrected plan | 28,687 synthesized at SCOREBOARD_DEPTH 48, 35,248 placed with taps, buffers and the tree | S7 |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | S7 |
-| RTL coverage | 90% of lines and branches | 99.6% of lines, 96.5% of branches | S7 |
-| Gray-bus delay and spread | under 10 ns and 2.0 ns | all 16 buses, at most 1.29 ns and 0.47 ns | Gray report on S7 |
-| clk_core insertion at port registers | 3.0 to 3.4 ns | 3.065 to 3.383 ns | clock report on S7 |
-| clk_core skew | 0.6 ns | 0.515 ns over all 5,111 registers | clock report on S7 |
-| Lane clock insertion and skew | under 3.0 ns, 0.5 ns | 1.367 to 1.473 ns, at most 0.033 ns | clock report on S7 |
-| Scan shift hold | 0 | +0.189 ns at ss, +0.021 ns at ff | clock report on S7 |
-| Static IR drop | 3% per rail | 0.32% on VSS, 0.31% on VDD | S7 |
-| Power, workload at tt | none | 84.5 mW (SRAMs at 4 mW each) | S7 |
-| Global routing | no overflow | 0 overflow | S3, the same routing as S6 |
-| Detailed routing | no violations | 0, after eight passes of the ECO stage's reroute | S7 |
-| DRC, LVS | clean | clean | S7 |
-| Antennas | clean | clean | S7 |
-| Slew and capacitance at every corner | the kit's limits, 1.5 ns at SRAM pins | no miss; worst slew 1.148 ns at ss | S7 |
+| Setup at ss, both modes | 0 | +0.072 ns in func, +21.90 ns in shift | S8 |
+| Hold at ff, both modes | 0 | +0.021 ns in func and in shift | S8 |
+| Port budgets | as specified | every interface met at ss and ff, worst setup 3.155 ns, worst hold 0.025 ns | port timing on S8 |
+| Starting utilization | 46% | 46.05% | floorplan check on S8 |
+| Outline | 1.5:1, wider than tall, die at most 4,190,000 um2 | die 2481.7 x 1661.9 um (4,124,387 um2), core 2461.5 x 1640.2 um | S8 |
+| Cells | about 35,000 in the requirements, about 29,000 in the corrected plan | 28,687 synthesized at SCOREBOARD_DEPTH 48 (standard cells; Yosys counts 28,693 with the six SRAMs), 35,248 in the routed database without fill, taps and macros (logic, buffers, the clock tree and 3,622 antenna diodes) | S8 |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | S8 |
+| RTL coverage | 90% of lines and branches | 99.6% of lines, 96.5% of branches | S8 |
+| Gray-bus delay and spread | under 10 ns and 2.0 ns | all 16 buses, at most 1.29 ns and 0.47 ns | Gray report on S8 |
+| clk_core insertion at port registers | 3.0 to 3.4 ns | 3.065 to 3.383 ns | clock report on S8 |
+| clk_core skew | 0.6 ns | 0.515 ns over all 5,111 registers | clock report on S8 |
+| Lane clock insertion and skew | under 3.0 ns, 0.5 ns | 1.367 to 1.473 ns, at most 0.033 ns | clock report on S8 |
+| Scan shift hold | 0 | +0.189 ns at ss, +0.021 ns at ff | clock report on S8 |
+| Static IR drop | 3% per rail | 0.32% on VSS, 0.31% on VDD | S8 |
+| Power, workload at tt | none | 84.5 mW (SRAMs at 4 mW each) | S8 |
+| Global routing | no overflow | 0 overflow | S8 |
+| Detailed routing | no violations | 0, after eight passes of the ECO stage's reroute | S8 |
+| DRC, LVS | clean | clean | S8 |
+| Antennas | clean | clean | S8 |
+| Slew and capacitance at every corner | the kit's limits, 1.5 ns at SRAM pins | no miss; worst slew 1.148 ns at ss | S8 |
 
-Runs are named in [runs/runs.rst](runs/runs.rst). S6 is `make signoff` in
-a clean checkout of commit 83722d4 with an empty home folder, and S7 is
-`make signoff` in a clean checkout of commit a072b5c with the same home
-rule, over S6's flow stages up to the routed base database (no input of
-those stages differs between the two commits). S7 ran with `--record`, so
-runs/signoff.csv holds its figures. The clock, Gray-bus and port figures
+Runs are named in [runs/runs.rst](runs/runs.rst). S8 is `make signoff`
+of commit c287db9 in a clean checkout with an empty home folder, the whole
+flow in one run; S7 was the same command on commit a072b5c over the flow
+stages of S6, a clean checkout of commit 83722d4, and gave the same
+figures. S8 ran with `--record`, so runs/signoff.csv holds its figures,
+unchanged from S7's. The clock, Gray-bus and port figures
 come from the project's own scripts on the extracted parasitics of the run
 named. SRAM timing and power rest on the kit's typical-only views, so every
 figure that involves an SRAM is an estimate.
@@ -83,8 +82,9 @@ self-checking testbench (doc/verification.rst), the integration notes
 with the floorplan, power grid, scan chains, clock trees, SRAM interface
 registers and spare cells of the plan, the ECO stage on the routed
 database, the hand-off views (`make handoff`), the analysis of the known
-risks on S7 (doc/risk_analysis.rst, `make risk-report`), `make signoff` and
-the closure to `SIGNOFF PASS` (runs/closure.rst). CI runs the bench,
+risks on S7, whose outputs S8 repeated byte for byte (doc/risk_analysis.rst, `make risk-report`), `make signoff` and
+the closure to `SIGNOFF PASS` (runs/closure.rst), and release 1.0
+(doc/release_notes.rst, tag `v1.0`, run S8). CI runs the bench,
 coverage and mutants, the flow through placement, `signoff run --early` and
 the floorplan check.
 
@@ -98,12 +98,6 @@ depth 48, runs/closure.rst). The RTL is frozen again at 223b431.
 Open. Nothing stands in `signoff/pending`. These are weaknesses and
 unfinished work:
 
-- the release: S7's verdict comes from a clean checkout that reused S6's
-  flow stages, so one uninterrupted `make signoff` of the current commit
-  from a clean checkout, its comparison with this file line by line, the
-  release notes' final form (doc/release_notes.rst) and the tag `v1.0` are
-  still to come. The flow stages have been repeatable so far: S6 gave S3's
-  netlist and S5's sign-off figures exactly;
 - setup at ss is thin: +0.072 ns from `u_scheduler.entry_valid[39]` to
   `g_lane[0].u_queue.read_pointer[7]`, the queue's head-take path. It was
   +0.168 ns before the slew round, whose full reroute moved it;
@@ -122,7 +116,7 @@ unfinished work:
 
 The requirements sized the block at about 35,000 cells. The RTL implements
 every unit of the plan at full size, and at the largest accepted scoreboard
-depth (48) synthesis gives 28,693 cells, so the specification corrects the
+depth (48) synthesis gives 28,687 standard cells and the six SRAMs, so the specification corrects the
 plan to about 29,000 (doc/specification.rst, Scoreboard size). No logic was
 added to reach a size.
 
