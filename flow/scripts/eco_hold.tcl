@@ -483,6 +483,13 @@ if {$end_iteration ne ""} {
     lappend route_arguments -droute_end_iter $end_iteration
 }
 detailed_route {*}$route_arguments
+# The reroute moves wires on other nets too, so the flow's antenna rounds follow, as in the other rounds
+set antenna_channel [open $work/antenna_rounds.log w]
+eco_antenna_rounds $route_arguments $work $antenna_channel
+close $antenna_channel
+set stream [open $work/antenna_rounds.log]
+set antenna_rounds [split [string trim [read $stream]] \n]
+close $stream
 set stream [open $work/route_drc.rpt]
 set drc [read $stream]
 close $stream
@@ -507,7 +514,11 @@ step_done "detailed routing"
 filler_placement $::env(FILL_CELLS)
 set placement_filled [check_placement_kept $work/placement_filled.json]
 global_connect
-write_db $output
+set antennas_left [eco_antenna_count $work]
+# The database is written only when the router left no violation; the report is written either way
+if {$violations == 0} {
+    write_db $output
+}
 step_done "fill, supplies and write"
 
 restore_parasitics
@@ -564,6 +575,12 @@ puts $stream "placement  check_placement violations: [lindex $placement_before 0
     $placement_filled after fill, none on a changed cell"
 puts $stream "routing    detailed_route [join $route_arguments { }]: $violations violations in its report,\
     $own_violations of them on a rerouted net or a changed cell"
+foreach line $antenna_rounds {
+    if {$line ne ""} {
+        puts $stream "routing    $line"
+    }
+}
+puts $stream "antennas   $antennas_left nets break an antenna rule after fill, by the flow's checker"
 puts $stream ""
 puts $stream "Timing by scene (ns). Nets on changed cells have placement estimates, every other net its SPEF."
 puts $stream [format "%-12s %-6s %9s %10s %9s %10s %7s" scene when setup "setup TNS" hold "hold TNS" "<margin"]
@@ -616,3 +633,6 @@ puts $stream "After the ECO: the worst hold path of each mode at the fast corner
 puts $stream $paths_after
 close $stream
 puts "eco_hold: report in $report"
+if {$violations > 0} {
+    error "eco_hold: the router left $violations violations, see $work/route_drc.rpt; no database written"
+}

@@ -102,7 +102,13 @@ proc eco_route {block touched work report log_path} {
         global_route -end_incremental -congestion_report_file $work/congestion_$attempt.rpt
     }
     puts $report "router violations after the change: [eco_drc_count $work/route_drc.rpt]"
+    eco_antenna_rounds $route_arguments $work $report
+    return [eco_drc_count $work/route_drc.rpt]
+}
 
+# The flow's antenna repair after detailed routing: diodes, then the router again, for as many rounds as the
+# flow allows or until no net breaks a rule. A round writes one line to the report (a channel).
+proc eco_antenna_rounds {route_arguments work report} {
     if {!$::env(SKIP_ANTENNA_REPAIR_POST_DRT) && [info exists ::env(MAX_REPAIR_ANTENNAS_ITER_DRT)]} {
         set round 0
         while {$round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [check_antennas]} {
@@ -112,7 +118,15 @@ proc eco_route {block touched work report log_path} {
             puts $report "antenna round $round: router violations [eco_drc_count $work/route_drc.rpt]"
         }
     }
-    return [eco_drc_count $work/route_drc.rpt]
+}
+
+# Nets that still break an antenna rule, by the flow's checker, with its report in the work folder
+proc eco_antenna_count {work} {
+    check_antennas -report_file $work/antennas_after.log
+    set stream [open $work/antennas_after.log]
+    set left [regexp -all -line {^Net: } [read $stream]]
+    close $stream
+    return $left
 }
 
 # Fill, supplies and the antenna count left, then the database
@@ -120,11 +134,7 @@ proc eco_route {block touched work report log_path} {
 proc eco_finish {work report violations output} {
     filler_placement $::env(FILL_CELLS)
     global_connect
-    check_antennas -report_file $work/antennas_after.log
-    set stream [open $work/antennas_after.log]
-    set left [regexp -all -line {^Net: } [read $stream]]
-    close $stream
-    puts $report "antenna nets after the change: $left"
+    puts $report "antenna nets after the change: [eco_antenna_count $work]"
     close $report
     if {$violations > 0} {
         error "the router left $violations violations, see $work/route_drc.rpt"
