@@ -255,25 +255,55 @@ foreach inst [$block getInsts] {
 }
 step_done "global routing"
 
-# Placement check of the input, with the flow's padding
+# Placement check with the flow's padding: the count, the cells named, and each violation as
+# {category cell x1 y1 x2 y2} in microns
+package require json
 proc placement_violations {file} {
     file delete $file
     catch {check_placement -report_file_name $file}
     if {![file exists $file]} {
-        return [list 0 {}]
+        return [list 0 {} {}]
     }
     set stream [open $file]
-    set text [read $stream]
+    set report [json::json2dict [read $stream]]
     close $stream
     set names {}
-    foreach {match name} [regexp -all -inline {"type": "inst",\s*"name": "((?:[^"\\]|\\.)*)"} $text] {
-        dict set names [string map {\\\\ \\ \\\" \"} $name] 1
+    set entries {}
+    dict for {tool tool_entry} $report {
+        dict for {category category_entry} [dict get $tool_entry category] {
+            foreach violation [dict get $category_entry violations] {
+                set cells {}
+                foreach source [dict get $violation sources] {
+                    if {[dict get $source type] eq "inst"} {
+                        lappend cells [dict get $source name]
+                        dict set names [dict get $source name] 1
+                    }
+                }
+                set xs {}
+                set ys {}
+                foreach shape [dict get $violation shape] {
+                    foreach point [dict get $shape points] {
+                        lappend xs [dict get $point x]
+                        lappend ys [dict get $point y]
+                    }
+                }
+                if {![llength $cells] || ![llength $xs]} {
+                    error "$file: a $category violation without a cell or a shape"
+                }
+                lappend entries [list $category [join $cells ,] [tcl::mathfunc::min {*}$xs] \
+                    [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+            }
+        }
     }
-    return [list [regexp -all {"visited":} $text] [dict keys $names]]
+    return [list [llength $entries] [dict keys $names] $entries]
 }
 
-# The ECO may add no violation, and none on a cell that it placed
-proc check_placement_kept {file} {
+# The ECO may add no violation to those of BASELINE (the input's, or those after the antenna rounds), and
+# none on a cell that it placed
+proc check_placement_kept {file {baseline {}}} {
+    if {$baseline eq ""} {
+        set baseline $::placement_before
+    }
     set found [placement_violations $file]
     set misplaced {}
     foreach inst $::changed {
@@ -281,11 +311,57 @@ proc check_placement_kept {file} {
             lappend misplaced [$inst getName]
         }
     }
-    if {[llength $misplaced] || [lindex $found 0] > [lindex $::placement_before 0]} {
-        error "[lindex $found 0] placement violations against [lindex $::placement_before 0] in the input\
+    if {[llength $misplaced] || [lindex $found 0] > [lindex $baseline 0]} {
+        error "[lindex $found 0] placement violations against [lindex $baseline 0] before\
             ([llength $misplaced] on changed cells), see $file"
     }
-    return [lindex $found 0]
+    return $found
+}
+
+# The antenna rounds place each diode beside the gate that it protects, as the flow's own antenna repair does,
+# and so inside that cell's padding. After them a violation that was not there before must be a padding
+# failure within REACH microns of a diode that the rounds added, and on no changed cell.
+proc check_placement_antennas {file before diodes reach} {
+    set found [placement_violations $file]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set boxes {}
+    foreach inst $diodes {
+        set box [$inst getBBox]
+        lappend boxes [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+            [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+    }
+    set known {}
+    foreach entry [lindex $before 2] {
+        dict set known [lindex $entry 1] 1
+    }
+    set changed_names {}
+    foreach inst $::changed {
+        dict set changed_names [$inst getName] 1
+    }
+    set new 0
+    foreach entry [lindex $found 2] {
+        lassign $entry category cell x1 y1 x2 y2
+        if {[dict exists $known $cell]} continue
+        incr new
+        if {[dict exists $changed_names $cell]} {
+            error "$category at $cell, a cell that the round placed, after the antenna rounds; see $file"
+        }
+        if {$category ne "Padding_failures"} {
+            error "$category at $cell after the antenna rounds; see $file"
+        }
+        set near 0
+        foreach box $boxes {
+            lassign $box bx1 by1 bx2 by2
+            if {$x1 <= $bx2 + $reach && $bx1 <= $x2 + $reach && $y1 <= $by2 + $reach && $by1 <= $y2 + $reach} {
+                set near 1
+                break
+            }
+        }
+        if {!$near} {
+            error "padding failure at $cell after the antenna rounds, with no new diode within $reach um; see $file"
+        }
+    }
+    return [list $found $new]
 }
 
 source_hook PRE_DETAIL_PLACE_TCL
@@ -490,6 +566,14 @@ close $antenna_channel
 set stream [open $work/antenna_rounds.log]
 set antenna_rounds [split [string trim [read $stream]] \n]
 close $stream
+set diodes {}
+foreach inst [$block getInsts] {
+    if {![dict exists $masters_before [$inst getName]] && $inst ni $changed} {
+        lappend diodes $inst
+    }
+}
+lassign [check_placement_antennas $work/placement_antennas.json $placement_after $diodes 2.0] \
+    placement_antennas antenna_padding
 set stream [open $work/route_drc.rpt]
 set drc [read $stream]
 close $stream
@@ -512,7 +596,7 @@ step_done "detailed routing"
 
 # Fill and supplies
 filler_placement $::env(FILL_CELLS)
-set placement_filled [check_placement_kept $work/placement_filled.json]
+set placement_filled [check_placement_kept $work/placement_filled.json $placement_antennas]
 global_connect
 set antennas_left [eco_antenna_count $work]
 # The database is written only when the router left no violation; the report is written either way
@@ -571,8 +655,10 @@ foreach {scene mode role sdc} $scenes {
 }
 puts $stream "margin     hold $margin ns, setup $setup_margin ns; $rounds_run repair rounds of at most $round_limit,\
     then delay cells from: $delay_cells"
-puts $stream "placement  check_placement violations: [lindex $placement_before 0] in the input, $placement_after after legalisation,\
-    $placement_filled after fill, none on a changed cell"
+puts $stream "placement  check_placement violations: [lindex $placement_before 0] in the input,\
+    [lindex $placement_after 0] after legalisation, [lindex $placement_antennas 0] after the antenna rounds'\
+    [llength $diodes] diodes ($antenna_padding new, each a padding failure beside a new diode),\
+    [lindex $placement_filled 0] after fill, none on a changed cell"
 puts $stream "routing    detailed_route [join $route_arguments { }]: $violations violations in its report,\
     $own_violations of them on a rerouted net or a changed cell"
 foreach line $antenna_rounds {
