@@ -29,7 +29,7 @@ ECO_MAKE := $(FLOW_MAKE) FLOW_VARIANT=$(ECO_VARIANT)
 ECO_MODE_FILES := $(foreach mode,$(ECO_MODES),$(mode) $(FLOW_ROOT)/constraints/ullswater_pae.$(mode).sdc)
 ECO_STEPS := $(ECO_SOURCE_RESULTS)/6_final.odb $(foreach round,$(ECO_ROUNDS),$(ECO_RESULTS)/6_0_eco_$(round).odb)
 
-.PHONY: eco eco-report
+.PHONY: eco eco-report eco-hold-selftest
 
 # The base flow is brought up to date first, and the rounds rerun only when its database is newer.
 ifeq ($(ECO_SOURCE),base)
@@ -70,3 +70,11 @@ eco: $(ECO_RESULTS)/6_final.gds
 
 eco-report: $(ECO_RESULTS)/6_1_fill.odb
 	cat $(foreach round,$(ECO_ROUNDS),$(ECO_REPORTS)/6_0_eco_$(round).rpt)
+
+# The hold round's placement check after its antenna rounds, on the final database of ECO_SOURCE, with the
+# scheduler padding of the flow's configuration
+ECO_SCHEDULER_PADDING := $(shell sed -n 's/^export PAE_SCHEDULER_PADDING *= *//p' $(FLOW_ROOT)/flow/config.mk)
+eco-hold-selftest: $(ECO_SOURCE_RESULTS)/6_final.odb
+	test -n "$(ECO_SCHEDULER_PADDING)"
+	PAE_ECO_INPUT=$< PAE_ECO_WORK=build/checks/eco_hold_selftest PAE_SCHEDULER_PADDING=$(ECO_SCHEDULER_PADDING) \
+	    openroad -exit -no_init flow/scripts/eco_hold_placement_selftest.tcl
