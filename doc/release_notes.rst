@@ -12,18 +12,21 @@ equal those of run S7, the first ``SIGNOFF PASS``, line by line (runs
 record "Routing closure", section "The release run (S8)"). The design
 content of c287db9 is that of commit a072b5c, which S7 built; the commits
 between them change documents, run records and the hold round's script,
-which ``make signoff`` does not run. Later commits change documents and
-run records only.
+which ``make signoff`` does not run. Of the later commits, b33ceb4 moved
+the ECO rounds' antenna loop into a procedure shared with the hold round,
+and run S9, the whole of ``make signoff`` of b33ceb4, gave S8's verdict
+and figures again; the others change documents, run records and the hold
+round.
 
 What is delivered
 -----------------
 
 ``make handoff`` writes every view into ``build/handoff`` with a manifest
 of checksums. The manifest of S8's views is kept in
-``runs/S8_handoff_manifest.txt``; a rebuild of the released commit at the
-flow's thread counts is expected to give the same checksums, since S8
-repeated the base netlist of S6 and S7, the router's counts and the figures exactly, but only S8's
-views were checksummed this way.
+``runs/S8_handoff_manifest.txt``. A later whole run, S9, wrote views with
+the same checksums except for the GDS and the three SPEF files, which
+carry the date they were written; apart from those dates they were the
+same (runs record "Routing closure", S9).
 
 .. list-table::
    :header-rows: 1

@@ -71,10 +71,13 @@ eco: $(ECO_RESULTS)/6_final.gds
 eco-report: $(ECO_RESULTS)/6_1_fill.odb
 	cat $(foreach round,$(ECO_ROUNDS),$(ECO_REPORTS)/6_0_eco_$(round).rpt)
 
-# The hold round's placement check after its antenna rounds, on the final database of ECO_SOURCE, with the
-# scheduler padding of the flow's configuration
+# The hold round's placement check after its antenna rounds, on a routed database (the ECO stage's final one
+# unless ECO_SELFTEST_ODB names another), with the scheduler padding of the flow's configuration. The database
+# is not built here: a missing one stops the target.
+ECO_SELFTEST_ODB ?= $(FLOW_WORK)/results/sky130hd/ullswater_pae/eco/6_final.odb
 ECO_SCHEDULER_PADDING := $(shell sed -n 's/^export PAE_SCHEDULER_PADDING *= *//p' $(FLOW_ROOT)/flow/config.mk)
-eco-hold-selftest: $(ECO_SOURCE_RESULTS)/6_final.odb
+eco-hold-selftest:
+	test -f $(ECO_SELFTEST_ODB)
 	test -n "$(ECO_SCHEDULER_PADDING)"
-	PAE_ECO_INPUT=$< PAE_ECO_WORK=build/checks/eco_hold_selftest PAE_SCHEDULER_PADDING=$(ECO_SCHEDULER_PADDING) \
-	    openroad -exit -no_init flow/scripts/eco_hold_placement_selftest.tcl
+	PAE_ECO_INPUT=$(ECO_SELFTEST_ODB) PAE_ECO_WORK=build/checks/eco_hold_selftest \
+	    PAE_SCHEDULER_PADDING=$(ECO_SCHEDULER_PADDING) openroad -exit -no_init flow/scripts/eco_hold_placement_selftest.tcl

@@ -564,3 +564,133 @@ Every figure of the README is therefore also S8's. What S8 does not cover:
 the hold round, which stays out of ``make signoff``, and any run at another
 thread count; the flow has repeated exactly at the thread counts of
 ``flow/config.mk``.
+
+The hold round on S8's database (trials H1 and H2)
+--------------------------------------------------
+
+H1 is the hold round of commit c287db9 (``make eco ECO_SOURCE=eco
+ECO_VARIANT=hold ECO_ROUNDS=hold``, 8 threads) on a copy of S8's final
+database, run beside S8's sign-off step. It repeated the trial on S7: by
+its own extraction hold at ff went from +0.010 to +0.052 ns in func and to
++0.051 ns in shift with 21 ``dlygate4sd3_1`` cells, and the router went
+through the whole design from 17,815 violations to none in eight passes
+(17,815, 8,115, 6,910, 533, 28, 15, 15, 0), 31 minutes in all. Sign-off was
+then run on it for the first time (``signoff run -D variant=hold``, its
+own output folder, without ``--record``):
+
+::
+
+    FAIL  antenna      0 of 1 items passed, 253 s
+            fail nets: 7 nets break an antenna rule: net3866 on met3 at _38835_/C (ratio 680.95, at most 400.00),
+            net3497 on met3 at _35487_/A1 (ratio 400.01, at most 400.00), net3312 on met1 at _32660_/A2
+            (ratio 465.61, at most 400.00) and 4 more
+    SIGNOFF FAIL ullswater_pae (not signed off): 29 passed; failed: antenna; not applicable: frozen, rebuilt, levels, faults
+
+Every other check passed. Against S8, sign-off's figures on H1 were: setup
+at ss +0.254 ns (+0.072 in S8, the same path from
+``u_scheduler.entry_valid[39]``, moved by the full reroute), hold at ff
++0.044 ns in both modes (+0.021 in S8; now
+``g_lane[2].u_expander.remaining[15]`` to ``config_word[15]``'s scan
+input), worst slew at ss 1.082 ns (1.148), 35,269 cells (35,248),
+sign-off's clock skew figure 0.586 ns (0.587) and power 84.459 mW (84.459).
+The cause of the antenna miss is in the round itself: it rerouted the
+whole design and, unlike the other rounds, ran none of the flow's antenna
+rounds after it, so wires that the reroute moved were never checked.
+Commit b33ceb4 gives the hold round the same antenna rounds as the
+electrical round (one procedure in flow/scripts/eco_routing.tcl), puts the
+antenna count after fill into its report, and writes no database when the
+router leaves a violation. H2 is that round on the same copy of S8, at 6
+threads.
+
+H2 stopped at its own placement check after fill: 55 violations against
+40 in the input. The antenna rounds had found the same 7 nets as sign-off,
+inserted 11 and then 1 diodes and routed back to zero (276, 71, 61, 0,
+then 35 to 0), and each of the 15 new violations was a padding failure at
+a cell beside a new diode, such as ``_32660_``, ``_35487_`` and
+``_38835_``, the gates of three of the 7 nets. The flow's own antenna
+repair places its diodes the same way: in S8's final database 39 of the 40
+padding failures touch a diode, and the fortieth, ``wire5095``, lies
+20.8 um from the nearest. The round now checks placement once more after
+its antenna rounds: a violation that was not there before must be a
+padding failure within 2 um of a diode that the rounds added, and on no
+cell that the round placed (commit 75c10cf). ``make eco-hold-selftest``
+runs that check on a routed database: on S8's it passed against the
+database's own 40 failures, and on the bad input, an empty baseline with
+no new diode, it failed as it must (``padding failure at _25824_ after the
+antenna rounds, with no new diode within 2.0 um``).
+
+H3 is the round of commit 75c10cf on the same copy of S8, at 6 threads. Its
+report:
+
+::
+
+    placement  check_placement violations: 40 in the input, 40 after legalisation, 55 after the antenna
+               rounds' 12 diodes (15 new, each a padding failure beside a new diode), 55 after fill,
+               none on a changed cell
+    routing    detailed_route ... -droute_end_iter 64: 0 violations in its report, 0 of them on a rerouted
+               net or a changed cell
+    routing    antenna round 1: router violations 0
+    routing    antenna round 2: router violations 0
+    antennas   0 nets break an antenna rule after fill, by the flow's checker
+
+At 6 threads the router's counts were those of H1 at 8 threads, pass for
+pass. Sign-off on H3 (``signoff run -D variant=hold3``, its own output
+folder, in the project's working tree, where the lock and the record are
+compared) gave ``SIGNOFF PASS ullswater_pae: 30 passed; not applicable:
+frozen, rebuilt, levels, faults`` in 12 minutes. Its figures against S8:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - S8
+     - H3
+   * - setup at ss, func and shift
+     - +0.072, +21.899 ns
+     - +0.254, +21.874 ns
+   * - hold at ff, func and shift
+     - +0.021, +0.021 ns
+     - +0.044, +0.040 ns
+   * - worst slew at ss
+     - 1.148 ns
+     - 1.082 ns
+   * - clk_core at the port registers (clock report)
+     - 3.065 to 3.383 ns
+     - 3.065 to 3.380 ns
+   * - clk_core skew, all registers (clock report)
+     - 0.515 ns
+     - 0.508 ns
+   * - port timing, worst setup and hold
+     - 3.155, 0.025 ns
+     - 3.169, 0.049 ns
+   * - cells, power
+     - 35,248, 84.459 mW
+     - 35,281, 84.462 mW
+
+The clock, port and Gray-bus figures of H3 are from the project's own
+scripts on H3's database with sign-off's parasitics of H3 (clock report 18
+of 18, port timing 10 of 10, Gray buses 16 of 16); the scan shift,
+four-state, known-risk and floorplan checks were not run on it, nor was
+``make handoff``. Hold at ff now lies on ``cap1_data[10]`` into capture
+lane 1 in shift and on ``g_lane[2].u_expander.remaining[15]`` into
+``config_word[15]``'s scan input in func. Setup at ss gained 0.18 ns
+because the round's full reroute moved the head-take path's wires again;
+it is not a property of the round's cells. The hold round is still not
+part of ``make signoff``: release 1.0 is S8's database, and a flow with
+the round needs a whole ``make signoff`` of its own.
+
+Run S9 is ``make signoff`` of commit b33ceb4, which moved the electrical
+round's antenna loop and antenna count into procedures shared with the
+hold round, in a clean checkout with an empty home folder, in one
+uninterrupted run beside H2 and H3. It took 95 minutes and gave S8's
+result: ``SIGNOFF PASS`` with 28 passed, the base netlist with the same
+checksum, the electrical round's router counts pass for pass (17,742 to
+none in eight passes, then antenna rounds 802 to 0 and 133 to 0), the
+known-risk outputs byte for byte, and every line of the project's own
+checks the same (scan shift, four-state, Gray buses, clock report, port
+timing, known risks, floorplan). Its hand-off views have S8's checksums
+except for the GDS and the three SPEF files, which carry the date they
+were written: the SPEF files differ in their ``*DATE`` line alone, and
+the GDS in the dates of its library and structure records alone (its
+records compared one by one with those dates set aside).

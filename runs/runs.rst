@@ -250,6 +250,26 @@ stage reached.
      - 0
      - 0 (ECO reroute)
      - 35,248 placed cells, 355,054 um2
+   * - S9
+     - clean checkout of commit b33ceb4, empty home folder
+     - the whole of ``make signoff``, ``--record``, ``SIGNOFF PASS``, S8's
+       figures
+     - +0.072
+     - 0.00
+     - +0.021
+     - 0
+     - 0 (ECO reroute)
+     - 35,248 placed cells, 355,054 um2
+   * - H3
+     - working tree at commit 75c10cf, a copy of S8's database
+     - the hold round with antenna rounds, then ``signoff run``,
+       ``SIGNOFF PASS``; not part of ``make signoff``
+     - +0.254
+     - 0.00
+     - +0.040
+     - 0
+     - 0 (ECO reroute)
+     - 35,281 placed cells
 
 CI1 is the continuous-integration script run on a clean clone of commit
 46c0b0b with an empty home folder: lock, design, bench and mutants in 213 s
@@ -292,8 +312,10 @@ every miss on the pending list. S6, S7 and S8 are recorded in "Routing
 closure (V1 to V3, S3)": S6 repeated S3 and S5 from a clean checkout, S7 is
 the first run that gives ``SIGNOFF PASS``, and S8 is the release run, the
 whole of ``make signoff`` of commit c287db9 without reused stages, whose
-verdict and figures equal S7's. The WNS, TNS and hold figures of S6 to S8
-are sign-off's.
+verdict and figures equal S7's. S9 repeated S8 on a later commit whose
+ECO routing procedures were reorganised. H1 to H3 are trials of the hold
+round on a copy of S8's database, recorded in the same place. The WNS,
+TNS and hold figures of S6 to S9 and H3 are sign-off's.
 
 The records beside this table are "First placement (P1 to P3)", "First
 clock tree (C1)", "The project's own checks on C1 and their bad inputs",

@@ -29,8 +29,10 @@ antenna round), and runs every check. S8, the release run, is the whole of
 checkout with an empty home folder: sign-off gave `SIGNOFF PASS` with 28
 checks passed and `signoff/pending` empty, and every one of the project's
 own checks passed. Its figures equal S7's line by line (runs/closure.rst,
-"The release run (S8)"). Later commits change documents and run records
-only. The block is one level, so its own timing is flat timing.
+"The release run (S8)"). Later commits change documents, run records and
+the hold round, which `make signoff` does not run, and commit b33ceb4
+moved the ECO rounds' antenna loop into a shared procedure; S9, the same
+whole run on b33ceb4, gave S8's verdict and figures again. The block is one level, so its own timing is flat timing.
 
 ## Targets
 
@@ -103,10 +105,12 @@ unfinished work:
   +0.168 ns before the slew round, whose full reroute moved it;
 - hold at ff is thin too, +0.021 ns from the scheduler's lane 2 word
   register into `g_lane[2].u_expander.config_word[21]`, and the hold-repair
-  round (`make eco ECO_ROUNDS=hold`, flow/scripts/eco_hold.tcl) is still
-  not part of `make signoff`. With pin access after its change it routed
-  clean on a copy of S7 (21 delay cells, its own ff hold +0.010 to +0.052
-  ns), but sign-off has not been run on that database;
+  round (`make eco ECO_ROUNDS=hold`, flow/scripts/eco_hold.tcl) is not part
+  of `make signoff`. On a copy of S8's database, with the antenna rounds
+  that it lacked before, the round gave `SIGNOFF PASS` in trial H3: 21
+  delay cells, hold at ff +0.040 ns, setup at ss +0.254 ns. A flow with the
+  round needs a whole `make signoff` of its own before a release can carry
+  it (runs/closure.rst, trials H1 to H3);
 - the port window margin is thin: the descriptor and completion registers
   reach 3.383 ns against 3.4, and the vector registers start at 3.065 ns
   against 3.0;
@@ -143,6 +147,7 @@ sky130A PDK in `$PDK_ROOT` with `sky130_fd_sc_hd` and `sky130_sram_macros`.
 | `make checks` | scan shift simulation, four-state check, Gray-bus, clock and port timing reports, known-risk figures |
 | `make eco` | ECO stages on the routed database (`ECO_ROUNDS`: slew and capacitance repair, root delay and antenna diodes, hold repair), as a flow variant |
 | `make route-pictures` | router markers and global-route usage by layer for one flow variant, in `runs/` |
+| `make eco-hold-selftest` | the hold round's placement check after its antenna rounds, on a routed database and on a bad input |
 | `make check-faults` | each of the project's own checks on its deliberate bad input |
 | `make model` | the two Murphi models of the ordering protocol |
 | `make cases` | regenerate `tests/cases` from the reference model |
