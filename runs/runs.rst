@@ -291,7 +291,10 @@ placement 807 s beside it, early checks 142 s, floorplan checks 34 s,
 passed. CI7 ran it on commit 05b3d26, the S5 records: 14 of 14 passed. CI8
 ran it on commit a072b5c, the commit of S7: 14 of 14 passed. CI9 ran it
 on commit d933da9, the S7 records: 14 of 14 passed. CI10 ran it on commit
-c22741e, with the hold round's change: 14 of 14 passed.
+c22741e, with the hold round's change: 14 of 14 passed. CI11 ran it on
+commit 5ce53c5, the release records: 14 of 14 passed in 8 minutes. CI12
+ran it on commit e8c4219, with the hold round's antenna rounds and its
+placement check: 14 of 14 passed in 5 minutes.
 
 The RTL is frozen at commit efdce62, the RTL of every run from P3 on. The
 reports of S1 call for no RTL change: the setup misses and the clock skew
