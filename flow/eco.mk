@@ -19,9 +19,12 @@ ECO_DRV_MARGIN ?= 20
 # Extraction rules by flow corner, for rounds that extract
 ECO_RCX_RULES ?= slow $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre \
 	fast $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
-# Port register window of the ports round, on its extraction at the slow corner, in ns
+# Port register window of the ports round, on its extraction at the slow corner, in ns. OpenRCX read the port
+# registers about 0.045 ns earlier than sign-off's extraction on P1, and the round's own routing (a whole reroute
+# in P1) comes after its measurement, so the upper bound stands 0.1 ns inside the window's 3.4 ns: about 0.055 ns
+# for the extraction's difference and 0.045 ns for routing changes.
 ECO_PORT_LOW ?= 3.05
-ECO_PORT_HIGH ?= 3.36
+ECO_PORT_HIGH ?= 3.30
 # Buffer ahead of the clock root in the root round
 ECO_ROOT_CELL ?= sky130_fd_sc_hd__clkbuf_1
 # Sign-off's SPEF folder, when a run of it is newer than the source database. Empty by default, so that a

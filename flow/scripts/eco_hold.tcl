@@ -103,9 +103,35 @@ if {![design_is_routed]} {
 step_done "read database"
 
 # Parasitics
-# Sign-off's extracted SPEF when it is newer than the database, else OpenRCX with the platform's rules, else
-# global routing. Nets on the cells that the ECO adds or resizes are estimated in every case.
+# Sign-off's extracted SPEF when it is newer than the database, else OpenRCX with the kit's rules of each corner
+# (PAE_ECO_RCX_RULES: the maximum rules at the slow corner, the minimum at the fast one, as the electrical and
+# ports rounds extract), else the platform's single rule file for every corner, else global routing. Nets on the
+# cells that the ECO adds or resizes are estimated in every case.
+# Each extraction runs in a session of its own: in this one the router later stops on the wires that OpenRCX
+# leaves behind (DRT-1010, non-orthogonal wire).
+proc extract_spef {rules file log} {
+    set extract_script [file rootname $file].tcl
+    set out [open $extract_script w]
+    puts $out "read_db [list $::input]"
+    puts $out "define_process_corner -ext_model_index 0 X"
+    puts $out "extract_parasitics -ext_model_file [list $rules]"
+    puts $out "write_spef [list $file]"
+    close $out
+    file delete $file
+    if {[catch {exec $::openroad -exit -no_init -threads $::threads $extract_script >& $log}] || ![file exists $file]} {
+        error "extraction failed, see $log"
+    }
+}
+proc rules_for_every_role {rules roles} {
+    foreach role $roles {
+        if {[catch {dict exists $rules $role} present] || !$present} {
+            return 0
+        }
+    }
+    return 1
+}
 set spef_folder [expr {[info exists ::env(PAE_ECO_PARASITICS)] ? $::env(PAE_ECO_PARASITICS) : ""}]
+set corner_rules [expr {[info exists ::env(PAE_ECO_RCX_RULES)] ? $::env(PAE_ECO_RCX_RULES) : ""}]
 set spef_files {}
 foreach role $roles {
     set file $spef_folder/[corner_name $role].spef
@@ -115,24 +141,24 @@ foreach role $roles {
 }
 if {[dict size $spef_files] == [llength $roles]} {
     set parasitics "sign-off SPEF, one a corner: [join [dict values $spef_files] {, }]"
-} elseif {[info exists ::env(RCX_RULES)] && [file exists $::env(RCX_RULES)]} {
-    # The extraction runs in a session of its own: in this one the router later stops on the wires that
-    # OpenRCX leaves behind (DRT-1010, non-orthogonal wire).
-    set extracted $work/extracted.spef
-    set extract_script $work/extract.tcl
-    set out [open $extract_script w]
-    puts $out "read_db [list $input]"
-    puts $out "define_process_corner -ext_model_index 0 X"
-    puts $out "extract_parasitics -ext_model_file [list $::env(RCX_RULES)]"
-    puts $out "write_spef [list $extracted]"
-    close $out
-    file delete $extracted
-    if {[catch {exec $openroad -exit -no_init -threads $threads $extract_script >& $work/extract.log}] || ![file exists $extracted]} {
-        error "extraction failed, see $work/extract.log"
+} elseif {[rules_for_every_role $corner_rules $roles]} {
+    set spef_files {}
+    set used {}
+    foreach role $roles {
+        set rules [dict get $corner_rules $role]
+        if {![file exists $rules]} {
+            error "extraction rules of corner $role not found: $rules"
+        }
+        extract_spef $rules $work/extracted_$role.spef $work/extract_$role.log
+        dict set spef_files $role $work/extracted_$role.spef
+        lappend used "$role $rules"
     }
+    set parasitics "OpenRCX with the kit's rules of each corner: [join $used {, }] (no sign-off SPEF newer than the database)"
+} elseif {[info exists ::env(RCX_RULES)] && [file exists $::env(RCX_RULES)]} {
+    extract_spef $::env(RCX_RULES) $work/extracted.spef $work/extract.log
     set spef_files {}
     foreach role $roles {
-        dict set spef_files $role $extracted
+        dict set spef_files $role $work/extracted.spef
     }
     set parasitics "OpenRCX with $::env(RCX_RULES), for every corner (no sign-off SPEF newer than the database)"
 } else {
