@@ -7,7 +7,7 @@ ECO_VARIANT ?= eco
 # routed database needs no electrical round. Its first round takes the diodes off every net that keeps the
 # antenna rules without them (eco_diodes.tcl); run S10 ran only that round and the root round, and missed the
 # port window and shift hold, which the ports and hold rounds closed on copies of its database (trials Q1, H4)
-# and in the release run S11. The ports round comes before the hold round, so that hold is repaired on the moved
+# and in the whole run S11. The ports round comes before the hold round, so that hold is repaired on the moved
 # registers too.
 ifeq ($(PAE_FLOW),1.0)
 ECO_ROUNDS ?= electrical root
@@ -16,9 +16,14 @@ ECO_ROUNDS ?= diodes root ports hold
 endif
 # 1 lets a round that meets DRT-1231 run again with that pin's net rerouted, in place of routing the whole design
 # again in the same session, and gives the hold round pin access before its change (trials E1 to E4, H6,
-# runs/recovery.rst). Off by default: the one whole make signoff with it (S13) failed on the hold round's cell
-# names, fixed since, and none has passed with it.
+# runs/recovery.rst). On in flow 1.1: with it the whole run S15 rerouted only what each round changed, its ECO
+# rounds took 33 minutes against S11's 132, and 504 diodes were left against 609. Off in flow 1.0, which release
+# 1.0 ran without it.
+ifeq ($(PAE_FLOW),1.0)
 ECO_ACCESS_RESTART ?= 0
+else
+ECO_ACCESS_RESTART ?= 1
+endif
 # Slew and capacitance margin of the electrical round, in percent
 ECO_DRV_MARGIN ?= 20
 # Extraction rules by flow corner, for rounds that extract

@@ -3,7 +3,7 @@
 # on the routed database. 1.1 repairs slew, capacitance and hold ahead of detailed routing and keeps diodes to
 # the nets that need them (runs/recovery.rst). 1.1 is the default: its ECO rounds also move late port registers
 # to earlier leaves and repair hold after routing, which on copies of its first whole run's database (S10) closed
-# the port window and shift hold that S10 missed; its whole run S11 (release 1.1) passed. PAE_FLOW=1.0 builds
-# release 1.0's flow.
+# the port window and shift hold that S10 missed. Each ECO round of 1.1 reroutes only what it changed
+# (ECO_ACCESS_RESTART in flow/eco.mk). PAE_FLOW=1.0 builds release 1.0's flow.
 PAE_FLOW ?= 1.1
 export PAE_FLOW
