@@ -313,9 +313,12 @@ Findings on release 1.0
 
 A review of release 1.0 (commit c287db9, run S8) found these faults in its
 flow and documents. The record of the work on G1 to G3 is
-runs/recovery.rst. The fixes of G1 to G3 form the 1.1 flow
-(``PAE_FLOW=1.1``), whose whole run S10 missed the ``clk_core`` port window
-by 0.026 ns, so they are not yet the default.
+runs/recovery.rst. The fixes of G1 to G3 form the 1.1 flow, the default
+``make signoff`` of release 1.1 (commit b41bab1). Its first whole run, S10,
+missed the ``clk_core`` port window by 0.026 ns. The ports and hold rounds
+added after it closed the window and shift hold, and S16, the release run
+(the whole ``make signoff`` of b41bab1 from a clean checkout), gave
+``SIGNOFF PASS`` with every project check passing.
 
 .. list-table::
    :header-rows: 1
@@ -340,8 +343,13 @@ by 0.026 ns, so they are not yet the default.
        round that takes the diodes off every net that keeps the rules
        without them and routes it again.
      - ``make antenna-survey``: S8 3,622 diodes; S10 558, of which 324 on
-       106 nets still keep the rules without them (open); diodes by stage in
-       runs/recovery.rst
+       106 nets keep the rules without them; S11 (081124d) 609, 370 of them
+       on 138 such nets; S16, release 1.1, 504 on 144 nets, of which 193 on
+       58 nets keep the rules without them (runs/S16_antenna_survey.txt).
+       The count target (at most 1,000) is met. The target that every diode
+       sits on a net that needs it is not (open after four attempts, with
+       the cause in runs/recovery.rst), and diodes by stage are in the
+       same record
    * - G2
      - The flow's last repair ran before the antenna repair, so the routed
        base database had 209 slew and 16 capacitance misses at ss, and the
@@ -352,7 +360,11 @@ by 0.026 ns, so they are not yet the default.
        40% capacitance margin for the router's detours.
      - ``signoff run --only electrical`` on the base variants: S8 209
        slew and 16 capacitance pins over, S10 none (worst slew 1.023 ns at
-       ss); the electrical round left the 1.1 flow
+       ss); the electrical round left the 1.1 flow. The base database of
+       S11 and S16 has the same checksum as S10's. ``make signoff`` took
+       202 minutes in S11, whose ECO rounds each routed the whole design
+       again after the router's DRT-1231, and 96 in S16, where each
+       round runs again with that pin's net rerouted (S8: 106 minutes)
    * - G3
      - Hold at ff was +0.021 ns in both modes, the flow repaired hold on
        estimates that sign-off's extraction undercut by up to 0.065 ns,
@@ -362,8 +374,10 @@ by 0.026 ns, so they are not yet the default.
        mode and again with the shift mode's case analysis.
      - S10 sign-off: hold at ff +0.059 ns in func and +0.037 ns in shift,
        where the capture inputs are timed against ``clk_core`` and no repair
-       before routing sees them (open); setup at ss +0.195 ns. Trial H4,
-       the hold round on S10's database: +0.058 and +0.050 ns
+       before routing sees them; setup at ss +0.195 ns. The hold round after
+       routing therefore joined ``make signoff``, as the finding allows.
+       S16 sign-off, release 1.1: hold at ff +0.056 ns in func and +0.054 ns
+       in shift, setup at ss +0.267 ns (target met)
    * - G4
      - The README named release 1.0 by a tag that the delivered
        repository does not carry.

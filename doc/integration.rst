@@ -32,16 +32,18 @@ Placement and supplies
 Power
 -----
 
-On the testbench's sustained workload at tt the block draws 84.5 mW (run
-S8, release 1.0). Sign-off counts each SRAM at its Liberty power on that
-workload (2.32 mW for a lane queue SRAM, 1.61 mW for a timing-set SRAM)
-and adds 4 mW to each, so the six macros make 36.5 mW of the total. The
-split by group is in the specification (Ullswater-PAE specification,
-Power). S8's static IR drop (0.32% on VSS, 0.31% on VDD) was computed at
-that same power, so it is conservative against the specification's 4 mW
-per SRAM. The block keeps at most half of the 3% budget, and the rest is
-left to the chip's grid. The SRAM figures rest on the kit's typical-only
-views and are estimates.
+On the testbench's sustained workload at tt the block draws 84.66 mW (run
+S16, release 1.1; 84.46 mW in S8, release 1.0). Sign-off counts each SRAM
+at its Liberty power on that workload (2.32 mW for a lane queue SRAM,
+1.61 mW for a timing-set SRAM) and adds 4 mW to each, so the six macros make
+36.50 mW of the total. By group, S16's total is 22.29 mW in the clock
+network, 21.70 mW in the sequential cells, 4.16 mW in the combinational
+cells and 36.50 mW in the macros (Ullswater-PAE specification, Power).
+S16's static IR drop (0.32% on VSS, 0.31% on VDD) was computed at that same
+power, so it is conservative against the specification's 4 mW per SRAM.
+The block keeps at most half of the 3% budget, and the rest is left to the
+chip's grid. The SRAM figures rest on the kit's typical-only views and are
+estimates.
 
 Clocks
 ------
@@ -53,38 +55,52 @@ either side. The chip's tree should deliver ``clk_core`` to the block's pin
 with that in mind. The four ``rclkN`` come from the pin electronics, 1 to
 50 MHz, asynchronous to ``clk_core`` and to each other.
 
-In runs S7 and S8, which give the same figures, the clock report measures
-these insertions at the slow corner, from the clock pin to the registers'
-clock pins:
+In run S16 (release 1.1) the clock report measures these insertions at
+the slow corner, from the clock pin to the registers' clock pins. S8's
+figures (release 1.0) stand beside them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 15 45
+   :widths: 34 10 28 28
 
    * - Registers
      - Count
-     - Insertion, min / mean / max (ns)
+     - S16, min / mean / max (ns)
+     - S8, min / mean / max (ns)
    * - descriptor and completion ports, west edge
      - 130
+     - 3.195 / 3.272 / 3.369
      - 3.140 / 3.198 / 3.383
    * - vector ports, east edge
      - 137
+     - 3.032 / 3.064 / 3.149
      - 3.065 / 3.088 / 3.169
-   * - every ``clk_core`` register (skew 0.515 ns)
+   * - every ``clk_core`` register (skew 0.548 ns in S16, 0.515 ns in S8)
      - 5,111
+     - 3.026 / 3.271 / 3.575
      - 3.065 / 3.236 / 3.579
    * - ``rclk0`` capture registers
      - 256
+     - 1.457 / 1.466 / 1.477
      - 1.453 / 1.464 / 1.473
    * - ``rclk1`` capture registers
      - 256
+     - 1.404 / 1.416 / 1.426
      - 1.393 / 1.405 / 1.416
    * - ``rclk2`` capture registers
      - 256
+     - 1.355 / 1.363 / 1.369
      - 1.368 / 1.376 / 1.382
    * - ``rclk3`` capture registers
      - 256
+     - 1.396 / 1.407 / 1.415
      - 1.395 / 1.415 / 1.428
+
+In S16 two registers of the descriptor and completion group
+(``u_ingress.cpl_fail[1]`` and ``[3]``) were moved to an earlier clock leaf
+by the ECO stage's ports round. The group ends 0.031 ns under the top of
+the window and the vector group starts 0.032 ns above its bottom, so the
+chip's tree should not count on more margin than that.
 
 In scan test ``test_mode`` is 1 and every flop of the block is on
 ``clk_core``. ``test_mode`` may change only while every reset is asserted,
@@ -306,16 +322,14 @@ Hand-off status
 ---------------
 
 ``make handoff`` builds the views from the routed database after its ECO
-stages (the flow variant ``eco``). In run S7 that database is routed to zero
-violations and is clean in DRC, LVS and antennas, with setup, hold, slew and
-capacitance met at every corner in both modes, and sign-off gives ``SIGNOFF
-PASS``. S7 reused the flow stages of an earlier clean checkout with the same
-flow inputs. Run S8, one uninterrupted ``make signoff`` of the released
-commit c287db9 from a clean checkout with an empty home folder, built the
-same database again (the base netlist, the router's counts, sign-off's
-record, the clock, Gray-bus, port and risk reports and the layout picture
-all equal to S7's) and gave ``SIGNOFF PASS``; release 1.0 carries the views
-that ``make handoff`` wrote in S8. The outline,
+stages (the flow variant ``eco``). In run S16, the release run of 1.1 (one
+uninterrupted ``make signoff`` of commit b41bab1 from a clean checkout with
+an empty home folder), that database is routed to zero violations and is
+clean in DRC, LVS and antennas, with setup, hold, slew and capacitance met
+at every corner in both modes, and sign-off gives ``SIGNOFF PASS``.
+Release 1.1 carries the views that ``make handoff`` wrote in S16
+(runs/S16_handoff_manifest.txt). Release 1.0's views came from run S8 in
+the same way. The outline,
 pins and pin order are those of the placed database. SRAM timing in the
 Liberty views and the port summary rests on the kit's typical-only SRAM
 views, scaled to each corner, so those figures are estimates.

@@ -499,36 +499,44 @@ The IR-drop budget of the power grid (Floorplan) assumes 4 mW for each
 SRAM. Sign-off measures power at tt on the testbench's sustained workload,
 with the final netlist and its extracted parasitics. It counts each SRAM
 at its Liberty power on the workload and adds 4 mW to every SRAM on top.
-In run S8 a lane queue SRAM therefore counts 2.32 + 4 mW, a timing-set
-SRAM 1.61 + 4 mW, and the six macros together 36.5 mW. The static IR drop
-is computed at that same total, so it is conservative against the 4 mW
-per SRAM assumed here. In S8 the worse rail (VSS) drops 5.8 mV (0.32%),
+In run S16 (release 1.1, commit b41bab1) a lane queue SRAM therefore counts
+2.32 + 4 mW, a timing-set SRAM 1.61 + 4 mW, and the six macros together
+36.50 mW, of which 24.00 mW is the amount added. The static IR drop is
+computed at that same total, so it is conservative against the 4 mW per
+SRAM assumed here. In S16 the worse rail (VSS) drops 5.78 mV (0.32%),
 against the 27 mV that the block keeps. The SRAMs' Liberty views are
 typical only, so their part of the figure is an estimate.
 
-The table gives the power of run S8 (release 1.0, commit c287db9) by
-group.
+The table gives the power by group of run S16 and, beside it, of run S8
+(release 1.0, commit c287db9).
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 50 25 25
 
    * - Group
-     - Power (mW)
+     - S16 (mW)
+     - S8 (mW)
    * - clock
+     - 22.29
      - 22.28
    * - sequential
+     - 21.70
      - 21.74
    * - combinational
+     - 4.16
      - 3.93
    * - macro (12.50 of Liberty power and 24.00 added)
      - 36.50
+     - 36.50
    * - total
+     - 84.66
      - 84.46
 
 The groups add up to the total before rounding. Sign-off's internal,
-switching and leakage figures (46.54, 13.83 and 0.09 mW) cover the Liberty
-power alone and add up to 60.46 mW, the total less the 24 mW added.
+switching and leakage figures cover the Liberty power alone and add up to
+the total less the 24 mW added: 46.71, 13.86 and 0.09 mW in S16 (60.66 mW),
+46.54, 13.83 and 0.09 mW in S8 (60.46 mW).
 
 Scoreboard size
 ---------------

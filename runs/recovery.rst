@@ -1,5 +1,5 @@
-Area and margin recovery for release 1.1 (X1 to Z3P, S10, H4, Q1)
-==================================================================
+Area and margin recovery for release 1.1 (X1 to Z3P, S10 to S16)
+================================================================
 
 Release 1.0 (commit c287db9, run S8) carried 3,622 antenna diodes in 35,248
 cells, 209 slew and 16 capacitance misses on its routed base database that
@@ -8,9 +8,11 @@ an ECO round rerouting the whole design had to mend, and hold at ff of
 that were judged at global routing and on routed copies, and S10, the whole
 ``make signoff`` run of the 1.1 flow. S10 gave ``SIGNOFF PASS`` and met
 the diode and electrical targets, but the project's clock report put the
-descriptor and completion registers 0.026 ns past the port window, so 1.1
-is not released and 1.0 stays the default flow (``PAE_FLOW=1.1`` builds
-the new one). Trials start from S8's clock-tree
+descriptor and completion registers 0.026 ns past the port window. Two ECO
+rounds added after it, ``ports`` and ``hold``, closed the window and shift
+hold on copies of S10's database (Q1, H4), and S11, the whole ``make
+signoff`` of commit 081124d with those rounds, passed every check: it is
+release 1.1 (section "Release runs (S11 to S16)"). Trials start from S8's clock-tree
 database (``4_cts.odb``, identical in every rebuild) in flow variants of
 their own, so each differs from S8 only in what comes after the tree.
 
@@ -139,15 +141,19 @@ Diodes by stage, before and after:
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 18 18 18 18
+   :widths: 22 14 12 12 14 13 13
 
    * - Stage
      - S8 (1.0)
      - Z3
      - Z3E
-     - S10 (1.1)
+     - S10 (1.1 flow)
+     - S11 (081124d)
+     - S16 (1.1)
    * - after global routing
      - 3,357
+     - 0
+     - 0
      - 0
      - 0
      - 0
@@ -156,19 +162,27 @@ Diodes by stage, before and after:
      - 1,144
      - 1,144
      - 833 (741, 60, 21, 11)
+     - 833, S10's base database
+     - 833, S10's base database
    * - after the ECO rounds
      - 3,622
      - not run
      - 697
      - 558
+     - 609
+     - 504
    * - of these, on nets that keep the rules without them
      - 2,492 on 325 nets
      - 815 on 222 nets
      - 384 on 90 nets
      - 324 on 106 nets
+     - 370 on 138 nets
+     - 193 on 58 nets
    * - antenna violations left
      - 0
      - 1 net
+     - 0
+     - 0
      - 0
      - 0
 
@@ -182,8 +196,13 @@ new route, drawn with the diodes in place, often keeps the rules without
 them. Three attempts were made (the measured margin with diodes on the
 global routes, X1 and Y3; diodes on the detailed routes only with SRAM
 buffers, Z1 to Z3; the diode round in one and in three passes, Z1D, Z3E,
-Z3P). The full survey of S10 is runs/S10_antenna_survey.txt, that of S8
-runs/S8_antenna_survey.txt.
+Z3P). A fourth attempt kept the ECO rounds' routing to their change (the
+restart after ``DRT-1231``, S15 and S16): the rounds after the diodes round
+then add no diode, and 193 diodes on 58 nets remain unneeded, most of them
+put back by the diodes round's own repair (section "Release runs (S11 to
+S16)"). The full surveys are runs/S8_antenna_survey.txt,
+runs/S10_antenna_survey.txt, runs/S11_antenna_survey.txt and
+runs/S16_antenna_survey.txt.
 
 Electrical repair ahead of routing (G2)
 ---------------------------------------
@@ -236,6 +255,50 @@ registers on ``clk_core``) are put on the flow's constraints for one more
 ``repair_timing -hold`` and taken off again. The constraints are written
 before and after and must be equal, or the step stops. In W1 and S10 the
 functional repair inserts 75 hold buffers and the shift repair 16 more.
+
+Release identity (G4)
+---------------------
+
+``git tag -l`` in a clone of the landed repository prints nothing: tags
+were never part of what landed, so the README's "tag ``v1.0``" named
+nothing that a reader could find. The README and the release notes now name
+each release by its commit: 1.0 is c287db9
+(c287db914ee9c90a5eeb2aeb72b46ac2b2c1a337), 1.1 is 081124d
+(081124d17abfa4c54ffae656916f7d915be2c9c5). A clone may add a tag, but the
+commit is the reference.
+
+Power as stated (G5)
+--------------------
+
+Release 1.0's README gave the workload power as 84.5 mW "with SRAMs at
+4 mW each". Sign-off counts otherwise. In S16 its power check gives the
+total as "84.66 mW on the run test=workload, mode func, corner
+tt_025C_1v80" and notes:
+
+::
+
+    PASS  power        7 of 7 items passed
+            note: the power of sky130_sram_2kbyte_1rw1r_32x512_8, sky130_sram_1kbyte_1rw1r_32x256_8 is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
+
+Its per-instance table (total power column) gives each SRAM its Liberty
+power on the workload:
+
+::
+
+    g_lane[0].u_queue.u_sram.u_macro  sky130_sram_2kbyte_1rw1r_32x512_8  2.322 mW
+    g_lane[1].u_queue.u_sram.u_macro  sky130_sram_2kbyte_1rw1r_32x512_8  2.321 mW
+    g_lane[2].u_queue.u_sram.u_macro  sky130_sram_2kbyte_1rw1r_32x512_8  2.321 mW
+    g_lane[3].u_queue.u_sram.u_macro  sky130_sram_2kbyte_1rw1r_32x512_8  2.321 mW
+    u_tset.u_sram_high.u_macro        sky130_sram_1kbyte_1rw1r_32x256_8  1.608 mW
+    u_tset.u_sram_low.u_macro         sky130_sram_1kbyte_1rw1r_32x256_8  1.608 mW
+
+The limits add 4 mW to each macro on top, so the macro group
+(``macro_power_mw`` in sign-off's report) is 12.50 + 24.00 = 36.50 mW of
+the 84.66 mW. The static IR drop is computed at that total, so it is
+conservative against the specification's 4 mW per SRAM. By group, S16's
+total is 22.29 mW clock, 21.70 mW sequential, 4.16 mW combinational and
+36.50 mW macro (S8: 22.28, 21.74, 3.93 and 36.50 of 84.46 mW). The README,
+the specification (Power) and the integration notes now say so.
 
 Run S10
 -------
@@ -462,16 +525,317 @@ Sign-off read the same database at +0.195 ns setup, +0.059 ns func hold
 and +0.037 ns shift hold. The repair then inserted 7 hold buffers for the
 76 endpoints under the 0.05 ns margin; H5's routing was not run.
 
+Release runs (S11 to S16)
+-------------------------
+
+Release 1.1 is commit b41bab1 and its release run is S16 (below). Before
+it, S11 was ``make signoff`` of commit 081124d, the 1.1 flow as the default
+with the ECO rounds diodes, root, ports and hold, with ``--record``, in a
+clean clone with an empty home folder and an empty build folder, in one
+uninterrupted run of 202 minutes. Two other whole runs (S12, S13) and
+trials shared the 15 cores for most of it, with the load up to about 20.
+The figures below were read from S11's log and reports before the build
+machine was replaced; the log itself is not kept. What is kept:
+runs/S11_handoff_manifest.txt, runs/S11_antenna_survey.txt and the
+picture runs/S11_routed.png. S14 (below) ran the same flow again to give
+its reports a second time.
+
+::
+
+    SIGNOFF PASS ullswater_pae: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Every project check passed: scan shift 9 of 9, four-state 12 of 12, Gray
+buses 16 of 16, clock report 18 of 18, port timing 10 of 10, known risks 3
+of 3, floorplan 69 of 69, ``make handoff`` with 29 files, and ``make
+signoff`` ended with exit status 0.
+
+Stage times: base flow 49 minutes (S10's 38 on a less loaded machine),
+diodes round 30, root 35, ports 40, hold 27, final views 1, sign-off 13,
+the project's checks and the hand-off 7. S11's base ``6_final.odb`` has
+the same checksum as S10's, so the base database, and with it the base
+electrical check of G2 (19 of 19 in S10), is S10's.
+
+Every round rerouted the whole design, as in S10 (section "Routing after
+an ECO change", E1 to E4). By round:
+
+* diodes: took 527 diodes off the nets that keep the rules without them,
+  kept 306 on 76 nets, and its antenna rounds added 202 after the reroute
+  (833 to 508);
+* root: ``clkbuf_1`` at the root;
+* ports: moved ``u_ingress.cpl_fail[1]`` and ``[3]`` (3.360 and 3.379 ns
+  on OpenRCX) to a leaf within 400 um at 3.055 ns, as in Q1;
+* hold: 70 endpoints under the 0.05 ns margin on its own extraction
+  (shift at ff from +0.034 to +0.051 ns), six ``dlygate4sd3_1``
+  (``hold5896`` to ``hold5901``) on ``cap1_data[1, 5, 7, 8, 11, 13]``.
+
+The rounds after the diodes round added 101 diodes, ending at 609.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - S8 (1.0)
+     - S11 (081124d)
+   * - setup at ss, func and shift
+     - +0.072 ns, +21.90 ns
+     - +0.271 ns, +21.86 ns
+   * - hold at ff, func and shift
+     - +0.021 ns, +0.021 ns
+     - +0.059 ns, +0.049 ns
+   * - hold at ss, func
+     - not read
+     - +0.246 ns
+   * - worst slew at ss, signed-off database
+     - 1.148 ns
+     - 1.028 ns (``g_lane[3]``'s queue SRAM, ``addr0[7]``)
+   * - cells without fill, taps and macros
+     - 35,248
+     - 33,024
+   * - antenna diodes
+     - 3,622
+     - 609
+   * - standard-cell area
+     - 355,054 um2
+     - 358,128 um2
+   * - utilization (sign-off's, core)
+     - 47.43%
+     - 47.50%
+   * - die
+     - 4,124,387 um2
+     - 4,124,387 um2
+   * - wire length
+     - 1.7704 million um
+     - 1.7709 million um
+   * - power, workload at tt
+     - 84.46 mW
+     - 84.65 mW (clock 22.30, sequential 21.70, combinational 4.16,
+       macro 36.50)
+   * - static IR drop, VSS and VDD
+     - 0.320%, 0.31%
+     - 0.321% (5.78 mV), 0.310% (5.57 mV)
+   * - clk_core port window
+     - 3.065 to 3.383 ns
+     - 3.034 to 3.333 ns
+   * - clk_core insertion and skew, all registers
+     - 3.065 / 3.236 / 3.579 ns, 0.515 ns
+     - 3.030 / 3.251 / 3.558 ns, 0.528 ns
+   * - ``make signoff`` duration
+     - 106 minutes
+     - 202 minutes, on a shared machine
+
+S11 met G1's count target (609 diodes) but not its second target (370 on
+138 nets that need none), met G2 and G3, and took almost twice S8's time
+because of the whole reroutes.
+
+S12 is the same command on commit f73ecc8, the same flow with the hold
+round before the ports round, in a clean clone beside S11. It also gave
+``SIGNOFF PASS`` with every project check passing, in 200 minutes: setup
++0.2707 ns, hold at ff +0.0583 and +0.0501 ns, 33,017 cells, 358,118 um2,
+84.64 mW, descriptor and completion ports 3.170 / 3.235 / 3.332 ns, vector
+ports 3.030 / 3.054 / 3.128 ns. Either order passes; 081124d's order was
+kept, so that hold is repaired on the moved registers.
+
+S13 is the same command on commit c741407, 081124d's flow with
+``ECO_ACCESS_RESTART=1`` as the default (the commits of E3 and H6). Its
+rounds stayed incremental: the diodes round restarted once after
+``DRT-1231`` and ended with 504 diodes, and the root, ports and hold rounds
+added none. The ports round found four registers above its 3.30 ns bound,
+moved ``cpl_fail[1]`` and ``[3]``, and left ``beat[2]`` (3.323 ns) and
+``cpl_fail[0]`` (3.307 ns), which had no earlier leaf within 400 um; the clock
+report still passed 18 of 18 (descriptor group at most 3.369 ns), with
+Gray buses 16 of 16 and port timing 10 of 10. The hold round, with 109
+endpoints under its margin, inserted 9 cells and two ``insert_buffer``
+delay cells, ``eco_hold_delay5909`` and ``eco_hold_delay5910``, whose
+output nets the tool named ``eco_hold_delay5909`` and
+``eco_hold_delay5910`` too. The written netlist declared each name as a
+wire and as a cell, so no Verilog reader took it: sign-off gave
+``SIGNOFF FAIL`` with 21 passed and gatesim, equiv, rtl, structure,
+crossings, power and ir failed, and the scan and four-state checks could
+not compile. Commit 58f1edb gives the nets their own stem
+(``eco_hold_delay_net``).
+
+S14 is ``make signoff`` of commit dcd09a6, whose default flow is
+081124d's, in a clean clone, to give S11's reports again with their logs.
+It gave ``SIGNOFF PASS`` with every project check passing in 156 minutes,
+beside S15 and S16. Its recorded figures (runs/signoff.csv of the clone)
+equal S11's line by line, and its final database has the same checksum as
+S11's, so S11's flow repeats exactly. Of the hand-off files, the GDS, the
+three SPEF files and the Liberty views differ from S11's, and the rest
+match. Its reports give S11's figures that the record above lacked: ports
+round with two registers above its bound (``cpl_fail[1]`` at 3.360 ns and
+``[3]`` at 3.379 ns, both moved), hold round with 70 endpoints under the
+margin and six cells, clock report with the descriptor and completion
+group at 3.177 / 3.233 / 3.333 ns and the vector group at 3.034 / 3.056 /
+3.137 ns, and shift hold at ff +0.049 ns.
+
+S15 is ``make signoff ECO_ACCESS_RESTART=1`` of the same commit dcd09a6,
+with the fix of 58f1edb, in a clean clone with an empty home folder and
+``--record``, beside S14. The base database is again S10's (same
+checksum). The diodes round met ``DRT-1231`` at the pin of ``net4329``,
+stopped, and ran again with that net rerouted. The later rounds, on its
+routes, did not meet the error, so every round routed only its change:
+
+::
+
+    diodes before: 833 on 271 nets
+    nets that break a rule without their diodes: 76, keeping 306 diodes
+    diodes taken off: 527 from 195 nets
+    routed again after DRT-1231 in the round's first run: net4329, at g_lane\[2\].u_expander.remaining\[8\]$_DFF_PN0_/RESET_B
+    router violations after the change: 0
+    diodes after: 504
+
+    port registers on extraction: 267, 2.988 to 3.389 ns; 4 above 3.300 ns
+    u_ingress.beat\[2\]$_DFFE_PP_ at 3.323 ns: no leaf early enough within 400 um
+    u_ingress.cpl_fail\[0\]$_DFF_PN0_ at 3.307 ns: no leaf early enough within 400 um
+    u_ingress.cpl_fail\[1\]$_DFF_PN0_ moved from 3.365 ns to the leaf clkbuf_leaf_400_clk_core_root_net_regs at 3.057 ns, 265 um away
+    u_ingress.cpl_fail\[3\]$_DFF_PN0_ moved from 3.389 ns to the leaf clkbuf_leaf_400_clk_core_root_net_regs at 3.057 ns, 352 um away
+
+    scene        when       setup  setup TNS      hold   hold TNS <margin
+    func_fast    before     4.759      0.000     0.050      0.000       1
+    func_fast    after      4.759      0.000     0.056      0.000       0
+    shift_fast   before    23.759      0.000     0.031      0.000     108
+    shift_fast   after     23.759      0.000     0.051      0.000       0
+
+The root, ports and hold rounds added no diode. The hold round inserted
+nine ``dlygate4sd3_1`` on capture inputs of lane 1 and two
+``dlygate4sd1_1`` delay cells (``eco_hold_delay5909`` and ``5910``, whose
+nets are now ``eco_hold_delay_net5909`` and ``5910``) on
+``u_ingress.kept_data[118]`` and ``[121]``. The four rounds took 33 minutes
+together, against S11's 132, and the whole run 88 minutes: base flow 34,
+ECO rounds 33, sign-off, the project's checks and the hand-off 21. Sign-off
+gave ``SIGNOFF PASS`` with 28 checks passed, and every project check
+passed (scan shift 9 of 9, four-state 12 of 12, Gray buses 16 of 16, clock
+report 18 of 18, port timing 10 of 10, known risks 3 of 3, floorplan 69 of
+69, hand-off with 29 files).
+
+S16 is the release run of 1.1: ``make signoff`` of commit b41bab1, which
+makes the restart the default of flow 1.1, in a clean clone with an empty
+home folder and an empty build folder, with ``--record``, in one
+uninterrupted run of 96 minutes, with S14 on the machine for its first 60.
+It gave ``SIGNOFF PASS`` with 28 checks passed and ``tb/pending`` empty,
+and every project check passed (scan shift 9 of 9, four-state 12 of 12,
+Gray buses 16 of 16, clock report 18 of 18, port timing 10 of 10, known
+risks 3 of 3, floorplan 69 of 69, hand-off with 29 files, exit status 0).
+Stage times: base flow 41 minutes, diodes round 20, root 4, ports 4, hold
+6, final views 1, sign-off 14, the project's checks and the hand-off 7.
+Its base database is again S10's, and its final database has the same
+checksum as S15's. Every figure of sign-off's report equals S15's (only
+the RTL simulation's run time differs), and its clock, Gray-bus, port
+timing and risk reports are byte for byte S15's, so the round reports
+quoted above for S15 are S16's too. Its records are runs/signoff.csv,
+runs/S16_handoff_manifest.txt, runs/S16_antenna_survey.txt,
+runs/S16_risks_*.txt and the picture runs/routed.png.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - S8 (1.0)
+     - S11 (081124d)
+     - S16 (1.1)
+   * - setup at ss, func and shift
+     - +0.072 ns, +21.90 ns
+     - +0.271 ns, +21.86 ns
+     - +0.267 ns, +21.85 ns
+   * - hold at ff, func and shift
+     - +0.021 ns, +0.021 ns
+     - +0.059 ns, +0.049 ns
+     - +0.056 ns, +0.054 ns
+   * - worst slew at ss
+     - 1.148 ns
+     - 1.028 ns
+     - 1.028 ns
+   * - cells without fill, taps and macros
+     - 35,248
+     - 33,024
+     - 32,924
+   * - antenna diodes
+     - 3,622
+     - 609
+     - 504
+   * - diodes on nets that keep the rules without them
+     - 2,492 on 325 nets
+     - 370 on 138 nets
+     - 193 on 58 nets
+   * - standard-cell area, utilization
+     - 355,054 um2, 47.43%
+     - 358,128 um2, 47.50%
+     - 357,913 um2, 47.50%
+   * - die
+     - 4,124,387 um2
+     - 4,124,387 um2
+     - 4,124,387 um2
+   * - power, workload at tt
+     - 84.46 mW
+     - 84.65 mW
+     - 84.66 mW
+   * - static IR drop, VSS
+     - 0.320%
+     - 0.321%
+     - 0.321%
+   * - clk_core port window
+     - 3.065 to 3.383 ns
+     - 3.034 to 3.333 ns
+     - 3.032 to 3.369 ns
+   * - clk_core skew, all registers
+     - 0.515 ns
+     - 0.528 ns
+     - 0.548 ns
+   * - ``make signoff`` duration
+     - 106 minutes
+     - 202 minutes, shared machine
+     - 96 minutes
+
+S16 leaves the descriptor and completion group 0.031 ns under the top of
+the window, against S11's 0.067 ns. Its ports round finds ``beat[2]`` and
+``cpl_fail[0]`` above the 3.30 ns bound with no earlier leaf within 400 um
+and leaves them. S11, whose earlier rounds had routed the whole design
+again, ended the group at 3.333 ns with the same two registers moved. The
+window is met, and the margin is listed as open.
+
+The unneeded diodes that remain come from the diodes round's own repair.
+A survey of the base database and of S15's final one (the same as S16's)
+places S15's 58 nets with unneeded diodes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Net in the base database
+     - Nets
+     - Diodes
+   * - diodes taken off by the diodes round (route kept the rules without them)
+     - 53
+     - 149
+   * - diodes kept by the round (route broke a rule without them)
+     - 3
+     - 41
+   * - no diodes
+     - 2
+     - 3
+
+The round takes the diodes off 195 nets and routes them again. Some of the
+new routes break a rule, the repair after routing puts diodes on them and
+routes them once more, and that last route keeps the rules without the
+diodes. This is Z3P's mechanism at a smaller scale. Removing the diode
+cells without routing the nets again (cutting only the stub to each diode
+pin) would avoid it, and is not done.
+
+
 Not done
 --------
 
-* The 1.1 flow is not released, and ``make signoff`` runs 1.0. The
-  README's figures stay S8's. The next step is one whole ``make signoff
-  PAE_FLOW=1.1`` with the four rounds, about two and a half hours here.
+* G1's second target: 193 of S16's 504 diodes sit on 58 nets that keep
+  the rules without them. Four attempts are recorded above; the cause of
+  what remains is the diodes round's own reroute and repair.
 * Per-net layer assignment of long nets: the installed global router has
   none.
-* doc/risk_analysis.rst keeps S7's and S8's figures. S10's risk report
-  passed (3 of 3) but its outputs were not compared with the analysis.
-* ``make signoff`` at the present commit, whose default is the 1.0 flow
-  again, was not run as a whole; its 1.0 settings are those of S8 under
-  the new ``PAE_FLOW`` switch.
+* The Gray pointer buses carry hold buffers from the shift-mode hold repair
+  after global routing (``hold5890``, 1.23 ns on bit 3 of lane 1's write
+  pointer), so their spread at ss reaches 1.26 ns against S8's 0.47 ns,
+  within the 2.0 ns budget. Keeping the synchronizers' first stages, which
+  are on no scan chain, out of that repair would remove them.
+* The ``clk_core`` port window has 0.031 ns left at the top in S16
+  (3.369 ns) and 0.032 ns at the bottom (3.032 ns).

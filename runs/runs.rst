@@ -367,6 +367,72 @@ stage reached.
      - 0
      - 0 (from 228)
      - 7 delay cells, no diode
+   * - S11
+     - clean checkout of commit 081124d (flow 1.1 the default), empty home
+       folder, the release run of 1.1
+     - the whole of ``make signoff`` in one uninterrupted run, ``--record``,
+       ``SIGNOFF PASS``, every project check passed
+     - +0.271
+     - 0.00
+     - +0.049
+     - 0
+     - 0 (ECO reroute)
+     - 33,024 placed cells, 358,128 um2, 609 diodes
+   * - S12
+     - clean checkout of commit f73ecc8 (081124d's flow with the hold round
+       before the ports round), empty home folder
+     - the whole of ``make signoff``, ``--record``, ``SIGNOFF PASS``, every
+       project check passed
+     - +0.271
+     - 0.00
+     - +0.050
+     - 0
+     - 0 (ECO reroute)
+     - 33,017 placed cells, 358,118 um2
+   * - S13
+     - clean checkout of commit c741407 (081124d's flow with
+       ``ECO_ACCESS_RESTART=1`` the default), empty home folder
+     - the whole of ``make signoff``, ``SIGNOFF FAIL`` (21 passed): the
+       hold round's delay cells shared their names with their nets
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0 (ECO, incremental)
+     - 504 diodes after the diodes round
+   * - S14
+     - clean checkout of commit dcd09a6 (081124d's default flow), empty home
+       folder
+     - the whole of ``make signoff``, ``--record``, ``SIGNOFF PASS``, every
+       project check passed, S11's figures and final database again
+     - +0.271
+     - 0.00
+     - +0.049
+     - 0
+     - 0 (ECO reroute)
+     - 33,024 placed cells, 358,128 um2, 609 diodes
+   * - S15
+     - clean checkout of commit dcd09a6 with ``ECO_ACCESS_RESTART=1``,
+       empty home folder
+     - the whole of ``make signoff``, ``--record``, ``SIGNOFF PASS``, every
+       project check passed, 88 minutes
+     - +0.267
+     - 0.00
+     - +0.054
+     - 0
+     - 0 (ECO, incremental)
+     - 32,924 placed cells, 357,913 um2, 504 diodes
+   * - S16
+     - clean checkout of commit b41bab1 (the restart the default of flow
+       1.1), empty home folder, the release run of 1.1
+     - the whole of ``make signoff`` in one uninterrupted run, ``--record``,
+       ``SIGNOFF PASS``, every project check passed, 96 minutes
+     - +0.267
+     - 0.00
+     - +0.054
+     - 0
+     - 0 (ECO, incremental)
+     - 32,924 placed cells, 357,913 um2, 504 diodes
 
 CI1 is the continuous-integration script run on a clean clone of commit
 46c0b0b with an empty home folder: lock, design, bench and mutants in 213 s
@@ -394,7 +460,9 @@ ran it on commit e8c4219, with the hold round's antenna rounds and its
 placement check: 14 of 14 passed in 5 minutes. CI13 ran it on commit
 b62e7d8, with the 1.1 flow behind ``PAE_FLOW`` and 1.0 the default: 14 of
 14 passed in 10 minutes. CI14 ran it on commit f6a994b, with the ports
-round and the records of S10: 14 of 14 passed.
+round and the records of S10: 14 of 14 passed. CI15 ran it on commit
+dab81aa, a side-branch commit with the records of E1 to E4, H5 and H6 and
+the restart's flow settings: 14 of 14 passed in 10 minutes.
 
 The RTL is frozen at commit efdce62, the RTL of every run from P3 on. The
 reports of S1 call for no RTL change: the setup misses and the clock skew
@@ -425,7 +493,10 @@ on a copy of S10 (called P1 in one commit message; P1 above is the first
 placement). E1 to E4, H5 and H6 are trials of the ECO rounds' routing and
 of the hold round's extraction, recorded in the same place; their WNS and
 hold figures are the round's own extraction, not sign-off's. The WNS,
-TNS and hold figures of S6 to S9 and H3 are sign-off's.
+TNS and hold figures of S6 to S9 and H3 are sign-off's. S11 is the release
+run of 1.1 and S12 to S15 the whole runs beside it, recorded in "Area and
+margin recovery for release 1.1", section "Release runs (S11 to S16)"; their
+WNS, TNS and hold figures are sign-off's.
 
 The records beside this table are "First placement (P1 to P3)", "First
 clock tree (C1)", "The project's own checks on C1 and their bad inputs",

@@ -2,16 +2,16 @@ name,figure,value
 ullswater_pae,bench_head_to_vector_cycles,5
 ullswater_pae,bench_ready_resume_cycles,6
 ullswater_pae,bench_vector_fill_permille,1000
-ullswater_pae,cell_area_um2,358128
+ullswater_pae,cell_area_um2,357913
 ullswater_pae,core_area_um2,4.03719e+06
 ullswater_pae,die_area_um2,4.12439e+06
 ullswater_pae,excepted_endpoints,228
 ullswater_pae,exceptions,13
-ullswater_pae,hold_slack_ns,0.049382
+ullswater_pae,hold_slack_ns,0.053726
 ullswater_pae,max_delays_ns,10
 ullswater_pae,period_ns,12
-ullswater_pae,power_mw,84.6534
-ullswater_pae,setup_slack_ns,0.271176
+ullswater_pae,power_mw,84.6583
+ullswater_pae,setup_slack_ns,0.266702
 ullswater_pae,synth_cells,28687
 ullswater_pae,timed_endpoints,32564
-ullswater_pae,wire_length_um,1.77093e+06
+ullswater_pae,wire_length_um,1.77194e+06
