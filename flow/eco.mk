@@ -3,16 +3,15 @@
 ECO_SOURCE ?= base
 ECO_VARIANT ?= eco
 # Each round is flow/scripts/eco_NAME.tcl, which reads PAE_ECO_INPUT and writes PAE_ECO_OUTPUT. They run in
-# this order on the source's 6_final.odb. The hold round (eco_hold.tcl) is left out until a full run includes it:
-# it routed clean on a copy of S7 once pin access came after its change. Flow 1.1 repairs slew and capacitance
-# before detailed routing, so its routed database needs no electrical round, and its first round takes the
-# diodes off every net that keeps the antenna rules without them (eco_diodes.tcl). Run S10 ran diodes and root
-# alone and missed the port window and shift hold; the ports and hold rounds closed both on copies of its
-# database (trials P1 and H4) but have not run in a whole make signoff.
+# this order on the source's 6_final.odb. Flow 1.1 repairs slew and capacitance before detailed routing, so its
+# routed database needs no electrical round. Its first round takes the diodes off every net that keeps the
+# antenna rules without them (eco_diodes.tcl); run S10 ran only that round and the root round, and missed the
+# port window and shift hold, which the ports and hold rounds closed on copies of its database (trials P1, H4).
+# The ports round comes last, so that it judges the port registers on the routes of every other round.
 ifeq ($(PAE_FLOW),1.0)
 ECO_ROUNDS ?= electrical root
 else
-ECO_ROUNDS ?= diodes root ports hold
+ECO_ROUNDS ?= diodes root hold ports
 endif
 # Slew and capacitance margin of the electrical round, in percent
 ECO_DRV_MARGIN ?= 20
