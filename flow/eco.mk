@@ -14,6 +14,10 @@ ECO_ROUNDS ?= electrical root
 else
 ECO_ROUNDS ?= diodes root ports hold
 endif
+# 1 lets a round that meets DRT-1231 run again with that pin's net rerouted, in place of routing the whole design
+# again in the same session (trials E1 to E3, runs/recovery.rst). Off by default: no whole make signoff has run
+# with it.
+ECO_ACCESS_RESTART ?= 0
 # Slew and capacitance margin of the electrical round, in percent
 ECO_DRV_MARGIN ?= 20
 # Extraction rules by flow corner, for rounds that extract
@@ -51,19 +55,28 @@ $(ECO_SOURCE_RESULTS)/6_final.odb: | final
 endif
 
 # Rounds: $(1) input database, $(2) round name
-define eco_round
-$(ECO_RESULTS)/6_0_eco_$(2).odb: $(1) $(FLOW_ROOT)/flow/scripts/eco_$(2).tcl $(FLOW_ROOT)/flow/scripts/eco_routing.tcl \
-		$(filter %.sdc,$(ECO_MODE_FILES))
-	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
-	rm -f $$@
-	PAE_ECO_INPUT=$(1) PAE_ECO_OUTPUT=$$@ PAE_ECO_WORK=$(ECO_RESULTS)/eco_$(2) \
+# A round that meets DRT-1231 with ECO_ACCESS_RESTART=1 writes the pins to access_pins.txt and stops; it is then
+# run once more, with the first run's log and report kept beside the second's (eco_routing.tcl, eco_route).
+define eco_round_run
+PAE_ECO_INPUT=$(1) PAE_ECO_OUTPUT=$(ECO_RESULTS)/6_0_eco_$(2).odb PAE_ECO_WORK=$(ECO_RESULTS)/eco_$(2) \
 	PAE_ECO_REPORT=$(ECO_REPORTS)/6_0_eco_$(2).rpt PAE_ECO_PARASITICS=$(ECO_PARASITICS) \
 	PAE_ECO_MODES="$(ECO_MODE_FILES)" PAE_ECO_DELAY_CELLS="$(ECO_DELAY_CELLS)" \
 	PAE_ECO_DROUTE_END_ITERATION=$(ECO_DROUTE_END_ITERATION) PAE_ECO_ROOT_CELL=$(ECO_ROOT_CELL) \
 	PAE_ECO_DRV_MARGIN=$(ECO_DRV_MARGIN) PAE_ECO_RCX_RULES="$(ECO_RCX_RULES)" \
 	PAE_ECO_PORT_LOW=$(ECO_PORT_LOW) PAE_ECO_PORT_HIGH=$(ECO_PORT_HIGH) \
-	PAE_ECO_SDC=$(ECO_SOURCE_RESULTS)/6_1_fill.sdc \
+	PAE_ECO_SDC=$(ECO_SOURCE_RESULTS)/6_1_fill.sdc PAE_ECO_ACCESS_RESTART=$(ECO_ACCESS_RESTART) \
 	$(ECO_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco_$(2).tcl RUN_LOG_NAME_STEM=6_0_eco_$(2)
+endef
+define eco_round
+$(ECO_RESULTS)/6_0_eco_$(2).odb: $(1) $(FLOW_ROOT)/flow/scripts/eco_$(2).tcl $(FLOW_ROOT)/flow/scripts/eco_routing.tcl \
+		$(filter %.sdc,$(ECO_MODE_FILES))
+	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
+	rm -f $$@ $(ECO_RESULTS)/eco_$(2)/access_pins.txt
+	$(call eco_round_run,$(1),$(2)) || { test -s $(ECO_RESULTS)/eco_$(2)/access_pins.txt && \
+	    cp $(FLOW_WORK)/logs/sky130hd/ullswater_pae/$(ECO_VARIANT)/6_0_eco_$(2).log \
+	       $(FLOW_WORK)/logs/sky130hd/ullswater_pae/$(ECO_VARIANT)/6_0_eco_$(2).first.log && \
+	    cp $(ECO_REPORTS)/6_0_eco_$(2).rpt $(ECO_REPORTS)/6_0_eco_$(2).first.rpt && \
+	    $(call eco_round_run,$(1),$(2)); }
 	test -f $$@
 endef
 $(foreach index,$(shell seq $(words $(ECO_ROUNDS))),$(eval $(call eco_round,$(word $(index),$(ECO_STEPS)),$(word $(index),$(ECO_ROUNDS)))))

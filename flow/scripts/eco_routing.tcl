@@ -67,8 +67,27 @@ proc eco_drc_count {file} {
 
 # Touched nets routed again, then the flow's antenna repair after detailed routing
 # The router can stop on a pin that it finds no access point for, on a net that the change did not touch
-# (DRT-1231). That net's wires are destroyed and routed again with the others, up to three times.
+# (DRT-1231; on S10's database even with no change at all, trial E1). The failed call leaves the session with no
+# usable wires, so a retry in the same session routes the whole design again (about 20 minutes at 8 threads).
+# With PAE_ECO_ACCESS_RESTART set, the round instead writes the pins to access_pins.txt in its work folder and
+# stops; the ECO stage then runs the round again, and this procedure destroys those pins' nets' wires with the
+# touched ones before the first call (trial E2: the same database then routed from 106 violations to none).
+# Without it, or if a restarted round meets the error again, the nets' wires are destroyed and routed again in
+# the same session, up to three times.
 proc eco_route {block touched work report log_path} {
+    set access_file $work/access_pins.txt
+    if {[file exists $access_file]} {
+        set stream [open $access_file]
+        set names [split [string trim [read $stream]] \n]
+        close $stream
+        foreach pin_name $names {
+            set net [eco_pin_net $block $pin_name]
+            if {$net ni $touched} {
+                lappend touched $net
+            }
+            puts $report "routed again after DRT-1231 in the round's first run: [$net getName], at $pin_name"
+        }
+    }
     foreach net $touched {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
@@ -79,6 +98,8 @@ proc eco_route {block touched work report log_path} {
         [eco_options {dbProcessNode -db_process_node VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer
                       VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer OR_SEED -or_seed OR_K -or_k
                       PAE_ECO_DROUTE_END_ITERATION -droute_end_iter}]]
+    set restart [expr {[info exists ::env(PAE_ECO_ACCESS_RESTART)] && $::env(PAE_ECO_ACCESS_RESTART) eq "1"
+                       && ![file exists $access_file]}]
     for {set attempt 1} {[catch {detailed_route {*}$route_arguments} message]} {incr attempt} {
         set stream [open $log_path]
         set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read $stream]]
@@ -86,14 +107,20 @@ proc eco_route {block touched work report log_path} {
         if {$attempt >= 3 || ![llength $pins]} {
             error "detailed routing failed: $message"
         }
+        if {$restart} {
+            set stream [open $access_file w]
+            foreach {match pin_name} $pins {
+                eco_pin_net $block $pin_name
+                puts $stream $pin_name
+            }
+            close $stream
+            puts $report "DRT-1231 at [join [dict values $pins] {, }]: the round stops, to run again with those nets rerouted"
+            close $report
+            error "DRT-1231: pins written to $access_file for the round's second run"
+        }
         global_route -start_incremental
         foreach {match pin_name} $pins {
-            regexp {^(.*)/([^/]+)$} $pin_name -> inst_name mterm_name
-            set inst [$block findInst $inst_name]
-            if {$inst eq "NULL"} {
-                error "DRT-1231 names $pin_name, which is not in the database"
-            }
-            set net [[$inst findITerm $mterm_name] getNet]
+            set net [eco_pin_net $block $pin_name]
             if {[$net getWire] ne "NULL"} {
                 odb::dbWire_destroy [$net getWire]
             }
@@ -104,6 +131,18 @@ proc eco_route {block touched work report log_path} {
     puts $report "router violations after the change: [eco_drc_count $work/route_drc.rpt]"
     eco_antenna_rounds $route_arguments $work $report
     return [eco_drc_count $work/route_drc.rpt]
+}
+
+# Net on a pin that the router names (instance/terminal, with the router's escapes)
+proc eco_pin_net {block pin_name} {
+    if {![regexp {^(.*)/([^/]+)$} $pin_name -> inst_name mterm_name]} {
+        error "cannot read the pin name $pin_name"
+    }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+        error "DRT-1231 names $pin_name, which is not in the database"
+    }
+    return [[$inst findITerm $mterm_name] getNet]
 }
 
 # The flow's antenna repair after detailed routing: diodes, then the router again, for as many rounds as the
