@@ -27,9 +27,19 @@ source [file join [file dirname [info script]] eco_routing.tcl]
 
 # Filler removal and global routing, ready for incremental routing
 # Pin access waits until after the change: computed before it, the router stopped on runs S3 and S7 at a pin
-# that it found no access point for (DRT-1231), as in the electrical round's first trials.
+# that it found no access point for (DRT-1231), as in the electrical round's first trials. Computed after
+# global routing is opened, though, it makes the router route every net again (trial E4: 13,000 violations on
+# the first pass with no change at all). With PAE_ECO_ACCESS_RESTART=1 the ECO stage runs the round again after
+# a DRT-1231 (eco_route), so pin access then comes first and the routing stays incremental.
+proc access_restart {} {
+    return [expr {[info exists ::env(PAE_ECO_ACCESS_RESTART)] && $::env(PAE_ECO_ACCESS_RESTART) eq "1"}]
+}
 proc prepare_routing {} {
-    eco_open_routing later
+    if {[access_restart]} {
+        eco_open_routing first
+    } else {
+        eco_open_routing later
+    }
 }
 
 # Parasitics of one session, as decided by the parent: "spef FILE" or "global_route"
@@ -558,16 +568,7 @@ step_done "legalisation"
 
 # Incremental routing
 # Wires of every net on a changed cell are destroyed, so that the router connects the moved pins afresh.
-eco_pin_access
 set touched [changed_nets]
-dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-global_route -end_incremental -congestion_report_file $work/congestion.rpt
-step_done "global routing, incremental"
-
 set route_arguments [list -output_drc $work/route_drc.rpt -verbose 1]
 foreach {variable option} {dbProcessNode -db_process_node VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer
                            VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer OR_SEED -or_seed OR_K -or_k} {
@@ -584,10 +585,24 @@ foreach variable {PAE_ECO_DROUTE_END_ITERATION DETAILED_ROUTE_END_ITERATION} {
 if {$end_iteration ne ""} {
     lappend route_arguments -droute_end_iter $end_iteration
 }
-detailed_route {*}$route_arguments
 # The reroute moves wires on other nets too, so the flow's antenna rounds follow, as in the other rounds
 set antenna_channel [open $work/antenna_rounds.log w]
-eco_antenna_rounds $route_arguments $work $antenna_channel
+if {[access_restart]} {
+    # The shared routing of the other rounds, with its restart after DRT-1231
+    set route_arguments [list eco_route]
+    eco_route $block [dict values $touched] $work $antenna_channel $::env(LOG_DIR)/6_0_eco_hold.log
+} else {
+    eco_pin_access
+    dict for {name net} $touched {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental -congestion_report_file $work/congestion.rpt
+    step_done "global routing, incremental"
+    detailed_route {*}$route_arguments
+    eco_antenna_rounds $route_arguments $work $antenna_channel
+}
 close $antenna_channel
 set stream [open $work/antenna_rounds.log]
 set antenna_rounds [split [string trim [read $stream]] \n]
