@@ -56,7 +56,8 @@ endif
 
 # Rounds: $(1) input database, $(2) round name
 # A round that meets DRT-1231 with ECO_ACCESS_RESTART=1 writes the pins to access_pins.txt and stops; it is then
-# run once more, with the first run's log and report kept beside the second's (eco_routing.tcl, eco_route).
+# run once more, with the first run's log, and its report where it wrote one, kept beside the second's
+# (eco_routing.tcl, eco_route).
 define eco_round_run
 PAE_ECO_INPUT=$(1) PAE_ECO_OUTPUT=$(ECO_RESULTS)/6_0_eco_$(2).odb PAE_ECO_WORK=$(ECO_RESULTS)/eco_$(2) \
 	PAE_ECO_REPORT=$(ECO_REPORTS)/6_0_eco_$(2).rpt PAE_ECO_PARASITICS=$(ECO_PARASITICS) \
@@ -75,7 +76,7 @@ $(ECO_RESULTS)/6_0_eco_$(2).odb: $(1) $(FLOW_ROOT)/flow/scripts/eco_$(2).tcl $(F
 	$(call eco_round_run,$(1),$(2)) || { test -s $(ECO_RESULTS)/eco_$(2)/access_pins.txt && \
 	    cp $(FLOW_WORK)/logs/sky130hd/ullswater_pae/$(ECO_VARIANT)/6_0_eco_$(2).log \
 	       $(FLOW_WORK)/logs/sky130hd/ullswater_pae/$(ECO_VARIANT)/6_0_eco_$(2).first.log && \
-	    cp $(ECO_REPORTS)/6_0_eco_$(2).rpt $(ECO_REPORTS)/6_0_eco_$(2).first.rpt && \
+	    { test ! -f $(ECO_REPORTS)/6_0_eco_$(2).rpt || cp $(ECO_REPORTS)/6_0_eco_$(2).rpt $(ECO_REPORTS)/6_0_eco_$(2).first.rpt; } && \
 	    $(call eco_round_run,$(1),$(2)); }
 	test -f $$@
 endef
