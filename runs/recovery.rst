@@ -1,4 +1,4 @@
-Area and margin recovery for release 1.1 (X1 to Z3P, S10, H4, P1)
+Area and margin recovery for release 1.1 (X1 to Z3P, S10, H4, Q1)
 ==================================================================
 
 Release 1.0 (commit c287db9, run S8) carried 3,622 antenna diodes in 35,248
@@ -366,13 +366,14 @@ netlist has 228 excepted endpoints against S8's 232. A hold round after
 routing therefore closes G3 on S10's database. It is not in ``make
 signoff``, and the project's checks were not run on H4.
 
-Port registers on extracted wires (P1)
+Port registers on extracted wires (Q1)
 --------------------------------------
 
 flow/scripts/eco_ports.tcl measures the port registers again on an OpenRCX
 extraction at ss and moves any above 3.36 ns to the nearest leaf within
 400 um whose output lies between 3.05 and 3.16 ns, as post_cts.tcl does on
-estimates. P1 ran it on a copy of S10's final database (4 threads):
+estimates. Q1 (named P1 in the message of commit f500661) ran it on a copy of
+S10's final database (4 threads):
 
 ::
 
@@ -398,6 +399,68 @@ only 0.034 ns below them, the thinnest margin left.
 
 Flow 1.1 now lists the rounds diodes, root, ports and hold. That order has
 not run in a whole ``make signoff``; S10 ran diodes and root alone.
+
+Routing after an ECO change (E1 to E4, H6)
+------------------------------------------
+
+Every ECO round of S10, and the ports round of Q1, rerouted the whole
+design: the router's first call stopped at once on ``[ERROR DRT-1231] Pin
+g_lane\[2\].u_expander.remaining\[8\]$_DFF_PN0_/RESET_B does not have
+access point``, and the retry in the same session started from about
+17,500 violations, the count of a route from nothing. The hold round never
+met that error but routed everything too (H4: 17,465 on the first pass).
+Trials on copies of S10's final database, at 4 threads:
+
+* E1: global routing opened and closed and the router called with no
+  change at all, pin access first as in the diodes, root and ports rounds.
+  It stopped on the same pin, so the error comes from routing this routed
+  database again, not from a round's change.
+* E2: the same, with the wires of that pin's net (``net4329``, the reset
+  net of lane 2's expander) destroyed before the first call. The router
+  started from 106 violations and ended with none.
+* E3: the ports round with ``ECO_ACCESS_RESTART=1`` (commit 6c194e8). Its
+  first run stopped on DRT-1231, wrote the pin to ``access_pins.txt`` and
+  ended; the ECO stage ran the round again, which rerouted ``net4329`` with
+  the two moved registers' clock nets: 134 violations to none in four
+  passes, no antenna violation and so no new diode (Q1: 17,565 violations
+  and 9 diodes). Both runs of the round took 18 minutes together.
+* E4: as E1, with pin access computed after global routing is opened, the
+  hold round's order, and ``net4329`` destroyed first. The router's first
+  pass went past 10,000 violations and was stopped: that order alone makes
+  the router route every net again.
+* H6: the hold round with ``ECO_ACCESS_RESTART=1`` (commits 72f8b7f and
+  44010dc), which gives it pin access before
+  its change and the other rounds' routing. Its first run met DRT-1231 and
+  stopped; the second routed from 228 violations to none, with no diode
+  added. By its own extraction, shift hold at ff went from +0.035 to
+  +0.052 ns with 7 ``dlygate4sd3_1`` on ``cap1_data[1, 5, 7, 8, 9, 11,
+  13]``, and func setup at ss stayed +0.195 ns. Sign-off was not run on H6.
+
+A failed router call leaves the session without usable wires, which is why
+a retry in the same session routes everything, and a second run of the
+round from its input database does not.
+
+Hold round on the kit's extraction rules (H5)
+---------------------------------------------
+
+Without sign-off's SPEF, the hold round extracted with the platform's one
+rule file for both corners, and on S7 read setup at ss 0.095 ns better than
+sign-off. Commit 445ca5d makes it extract each corner in a session of its
+own with the kit's rules (the maximum rules at the slow corner, the minimum
+at the fast one), as the electrical and ports rounds do. H5 ran the round
+so on a copy of S10's final database and was stopped once its repair had
+run:
+
+::
+
+    func_slow    setup    0.195 (TNS     0.000)  hold    0.260 (TNS     0.000), 0 under the margin
+    func_fast    setup    4.747 (TNS     0.000)  hold    0.059 (TNS     0.000), 0 under the margin
+    shift_slow   setup   21.871 (TNS     0.000)  hold    0.220 (TNS     0.000), 0 under the margin
+    shift_fast   setup   23.747 (TNS     0.000)  hold    0.035 (TNS     0.000), 76 under the margin
+
+Sign-off read the same database at +0.195 ns setup, +0.059 ns func hold
+and +0.037 ns shift hold. The repair then inserted 7 hold buffers for the
+76 endpoints under the 0.05 ns margin; H5's routing was not run.
 
 Not done
 --------

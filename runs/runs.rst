@@ -300,7 +300,7 @@ stage reached.
      - 0
      - 0 (ECO reroute)
      - 5 delay cells added
-   * - P1
+   * - Q1
      - working tree, a copy of S10's database
      - the ports round, then six sign-off checks (passed) and the clock
        report (18 of 18); not part of ``make signoff``
@@ -310,6 +310,63 @@ stage reached.
      - 0
      - 0 (ECO reroute)
      - 2 registers moved, 9 diodes added
+   * - E1
+     - working tree, a copy of S10's database
+     - global and detailed routing opened with no change (stopped on
+       DRT-1231)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - stopped
+     - no change
+   * - E2
+     - working tree, a copy of S10's database
+     - as E1, with the net at the DRT-1231 pin destroyed first
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0 (from 106)
+     - no change
+   * - E3
+     - commit 6c194e8, a copy of S10's database
+     - the ports round with its restart after DRT-1231
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0 (from 134)
+     - 2 registers moved, no diode
+   * - E4
+     - working tree, a copy of S10's database
+     - as E2, pin access after global routing is opened (stopped in the
+       first pass)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - over 10,000 in the first pass
+     - no change
+   * - H5
+     - commit 445ca5d, a copy of S10's database
+     - the hold round with the kit's corner rules, stopped after its
+       repair
+     - +0.195
+     - 0.00
+     - +0.035 before
+     - n/a
+     - not run
+     - 7 hold buffers placed
+   * - H6
+     - commit 44010dc, a copy of S10's database
+     - the hold round with pin access first and the restart
+     - +0.195
+     - 0.00
+     - +0.052
+     - 0
+     - 0 (from 228)
+     - 7 delay cells, no diode
 
 CI1 is the continuous-integration script run on a clean clone of commit
 46c0b0b with an empty home folder: lock, design, bench and mutants in 213 s
@@ -361,9 +418,13 @@ whole of ``make signoff`` of commit c287db9 without reused stages, whose
 verdict and figures equal S7's. S9 repeated S8 on a later commit whose
 ECO routing procedures were reorganised. H1 to H3 are trials of the hold
 round on a copy of S8's database, recorded in the same place. S10 is the
-whole ``make signoff`` of the 1.1 flow, and X1 to Z3P, W1 and H4 are its
+whole ``make signoff`` of the 1.1 flow, and X1 to Z3P, W1, H4 and Q1 are its
 trials, recorded in "Area and margin recovery for release 1.1"; Z3E is
-the one of them that ran every sign-off check. The WNS,
+the one of them that ran every sign-off check. Q1 is the ports round
+on a copy of S10 (called P1 in one commit message; P1 above is the first
+placement). E1 to E4, H5 and H6 are trials of the ECO rounds' routing and
+of the hold round's extraction, recorded in the same place; their WNS and
+hold figures are the round's own extraction, not sign-off's. The WNS,
 TNS and hold figures of S6 to S9 and H3 are sign-off's.
 
 The records beside this table are "First placement (P1 to P3)", "First

@@ -44,7 +44,7 @@ but the project's clock report failed: the descriptor and completion
 registers reach 3.426 ns against the 3.4 ns port window. The default flow
 is therefore still 1.0, and every figure in the target table is S8's. On
 copies of S10's database, a round that moves late port registers to
-earlier clock leaves on extracted wires (trial P1) brought the window to
+earlier clock leaves on extracted wires (trial Q1) brought the window to
 3.034 to 3.335 ns, and the hold round (trial H4) shift hold to +0.050 ns.
 Flow 1.1 now lists both rounds after S10's two; no whole run has included
 them yet.
@@ -144,7 +144,7 @@ unfinished work:
   and the vector group 0.026 ns earlier, so the tree's own skew in the
   descriptor group (0.231 ns) has to come down first, starting with the
   completion fail flags `u_ingress.cpl_fail[3]` and `[1]` on late leaves
-  inside the scheduler's block. Trial P1 moved those two and passed the
+  inside the scheduler's block. Trial Q1 moved those two and passed the
   clock report; a whole `make signoff PAE_FLOW=1.1` with the ports and
   hold rounds is the next run;
 - in S10, 324 of the 558 diodes sit on nets that keep the antenna rules
