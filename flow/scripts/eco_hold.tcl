@@ -515,7 +515,9 @@ foreach pin [dict keys $short_pins] {
     set original [$load getNet]
     set result "left at [format %.3f $hold] ns"
     foreach cell $delay_cells {
-        insert_buffer -load_pins [get_pins $pin] -buffer_cell $cell -buffer_name eco_hold_delay -net_name eco_hold_delay
+        # The tool appends the same number to both names, so a cell and its output net need different stems:
+        # with one stem the netlist declares the name twice and no Verilog reader takes it (run S13).
+        insert_buffer -load_pins [get_pins $pin] -buffer_cell $cell -buffer_name eco_hold_delay -net_name eco_hold_delay_net
         set delayed [$load getNet]
         foreach iterm [$delayed getITerms] {
             if {[$iterm isOutputSignal]} {
