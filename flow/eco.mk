@@ -3,29 +3,32 @@
 ECO_SOURCE ?= base
 ECO_VARIANT ?= eco
 # Each round is flow/scripts/eco_NAME.tcl, which reads PAE_ECO_INPUT and writes PAE_ECO_OUTPUT. They run in
-# this order on the source's 6_final.odb. The hold round (eco_hold.tcl) is left out until a full run includes it:
-# it routed clean on a copy of S7 once pin access came after its change. Flow 1.1 repairs slew and capacitance
-# before detailed routing, so its routed database needs no electrical round, and its first round takes the
-# diodes off every net that keeps the antenna rules without them (eco_diodes.tcl). Run S10 ran diodes and root
-# alone and missed the port window and shift hold; the ports and hold rounds closed both on copies of its
-# database (trials P1 and H4) but have not run in a whole make signoff.
+# this order on the source's 6_final.odb. Flow 1.1 repairs slew and capacitance before detailed routing, so its
+# routed database needs no electrical round. Its first round takes the diodes off every net that keeps the
+# antenna rules without them (eco_diodes.tcl); run S10 ran only that round and the root round, and missed the
+# port window and shift hold, which the ports and hold rounds closed on copies of its database (trials Q1, H4).
+# The ports round comes before the hold round, so that hold is repaired on the moved registers too.
 ifeq ($(PAE_FLOW),1.0)
 ECO_ROUNDS ?= electrical root
 else
 ECO_ROUNDS ?= diodes root ports hold
 endif
 # 1 lets a round that meets DRT-1231 run again with that pin's net rerouted, in place of routing the whole design
-# again in the same session (trials E1 to E3, runs/recovery.rst). Off by default: no whole make signoff has run
-# with it.
+# again in the same session, and gives the hold round pin access before its change (trials E1 to E4, H6,
+# runs/recovery.rst). Flow 1.0 keeps release 1.0's whole reroute.
+ifeq ($(PAE_FLOW),1.0)
 ECO_ACCESS_RESTART ?= 0
+else
+ECO_ACCESS_RESTART ?= 1
+endif
 # Slew and capacitance margin of the electrical round, in percent
 ECO_DRV_MARGIN ?= 20
 # Extraction rules by flow corner, for rounds that extract
 ECO_RCX_RULES ?= slow $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre \
 	fast $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
 # Port register window of the ports round, on its extraction at the slow corner, in ns. OpenRCX read the port
-# registers about 0.045 ns earlier than sign-off's extraction on P1, and the round's own routing (a whole reroute
-# in P1) comes after its measurement, so the upper bound stands 0.1 ns inside the window's 3.4 ns: about 0.055 ns
+# registers about 0.045 ns earlier than sign-off's extraction on Q1, and the round's own routing (a whole reroute
+# in Q1) comes after its measurement, so the upper bound stands 0.1 ns inside the window's 3.4 ns: about 0.055 ns
 # for the extraction's difference and 0.045 ns for routing changes.
 ECO_PORT_LOW ?= 3.05
 ECO_PORT_HIGH ?= 3.30
