@@ -462,7 +462,8 @@ b62e7d8, with the 1.1 flow behind ``PAE_FLOW`` and 1.0 the default: 14 of
 14 passed in 10 minutes. CI14 ran it on commit f6a994b, with the ports
 round and the records of S10: 14 of 14 passed. CI15 ran it on commit
 dab81aa, a side-branch commit with the records of E1 to E4, H5 and H6 and
-the restart's flow settings: 14 of 14 passed in 10 minutes.
+the restart's flow settings: 14 of 14 passed in 10 minutes. CI16 ran it on
+commit bc421f9, release 1.1's records: 14 of 14 passed in 6 minutes.
 
 The RTL is frozen at commit efdce62, the RTL of every run from P3 on. The
 reports of S1 call for no RTL change: the setup misses and the clock skew
