@@ -727,6 +727,14 @@ quoted above for S15 are S16's too. Its records are runs/signoff.csv,
 runs/S16_handoff_manifest.txt, runs/S16_antenna_survey.txt,
 runs/S16_risks_*.txt and the picture runs/routed.png.
 
+After S16, ``signoff run --release`` on S16's clone, with its own output
+folder, applied the release bars to the same database and gave
+``SIGNOFF PASS ullswater_pae: 29 passed`` (``record`` compared the figures
+with the runs/signoff.csv that S16 wrote; ``lock`` was not applicable in
+that clone, which has no locked copy beside it). ``signoff lock`` in the
+project's own checkout gave ``LOCK PASS`` (0 of 2 locked files changed, no
+pending row off the locked list).
+
 .. list-table::
    :header-rows: 1
    :widths: 34 22 22 22
@@ -839,3 +847,6 @@ Not done
   are on no scan chain, out of that repair would remove them.
 * The ``clk_core`` port window has 0.031 ns left at the top in S16
   (3.369 ns) and 0.032 ns at the bottom (3.032 ns).
+* Sign-off's ``clock_skew_ns`` figure is 0.615 ns in S16 (0.587 ns in S8),
+  against the clock report's 0.548 ns; sign-off sets it no bar, and how it
+  computes it was not read.

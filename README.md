@@ -161,6 +161,12 @@ unfinished work:
 - hold at ff is +0.054 ns in shift mode and +0.056 ns in func, from the
   hold round after routing; the capture inputs, which shift mode times
   against `clk_core`, are seen by no repair before routing;
+- sign-off's own `clock_skew_ns` figure reads 0.615 ns in S16 (0.587 ns in
+  S8), above the specification's 0.6 ns, where the project's clock report,
+  the measure of that target, gives 0.548 ns over the same registers (each
+  register midway between its early and late arrival). Sign-off sets that
+  figure no bar and passed; how it computes it was not read, so the gap
+  between the two measures is not explained;
 - per-net layer assignment of long nets, asked for in G1, is not done: the
   installed global router has none.
 
