@@ -13,6 +13,10 @@ all: place
 include flow/recipe.mk
 include flow/flow.mk
 include flow/eco.mk
+include eco/frame_close.mk
+# Hand-off views of release 1.2 come from the frame close change's database
+HANDOFF_ODB ?= $(FRAME_CLOSE_RESULTS)/6_final.odb
+HANDOFF_GDS ?= $(FRAME_CLOSE_RESULTS)/6_final.gds
 include flow/handoff.mk
 -include model/model.mk
 
@@ -37,15 +41,17 @@ function:
 early: place
 	signoff run $(CONFIG) --early $(FLOW_RESULTS)/3_place.odb
 
-# Every check, on the routed database after its ECO stages and its GDS, then the project's own checks and the
-# hand-off views. From a clean checkout this runs the whole flow first. A failing step does not stop the later
-# ones. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# Every check at both levels: release 1.1's routed database after its ECO stages, then release 1.2's frame close
+# change on it, each with the project's own checks, then the hand-off views of the change's database. From a clean
+# checkout this runs the whole flow first. A failing step does not stop the later ones. SIGNOFF_ARGS=--record
+# renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
-signoff: eco
+signoff: eco frame-close
 	status=0; \
 	signoff run $(CONFIG) --out $(SIGNOFF_OUT)/ullswater_pae -j 6 $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -k checks CHECK_ODB=$(FINAL_RESULTS)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	$(MAKE) --no-print-directory frame-close-signoff || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	echo "make signoff: exit status $$status"; \
 	exit $$status
