@@ -392,3 +392,103 @@ added after it closed the window and shift hold, and S16, the release run
      - The count and the split by group are stated, and the IR figure is
        marked conservative against 4 mW per SRAM.
      - specification (Power), integration notes, README
+
+Findings on release 1.1 and its frame close change
+--------------------------------------------------
+
+Release 1.2 adds one change to release 1.1 (commit b41bab1, run S16) as a
+metal-only ECO: a descriptor that completes with ``cpl_fail`` closes its
+lane's open SPI frame. Before the patch was written, the change and its ECO
+plan were given with the requirements to a reviewer who had no part in them.
+The reviewer worked the cases below through the RTL with directed simulations
+of release 1.1's RTL against the planned change, a Yosys proof, and OpenSTA
+on S16's database with sign-off's parasitics. H1 and H2 are findings on
+release 1.1 itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - A failed WAIT or a VOID with the next SHIFT queued right behind it:
+       CS_n is 0 in the failed descriptor's last vector (the frame is still
+       open) and 0 in the SHIFT's first vector (a shift cycle), so the port
+       shows no cycle of CS_n high, exactly as after a SHIFT with ``end``
+       today. ``fail``'s next state and a shift cycle are never 1 together
+       (Yosys proof).
+     - serious
+     - None in the ECO: a gap would hold off the next SHIFT, which is an RTL
+       change beyond a spare gate. The interface document (Vectors) states
+       the behaviour and tells test programs to put a HOLD between.
+     - bench ``frame_close`` (SHIFT right behind a failed WAIT, and with a
+       HOLD between)
+   * - F2
+     - A capture restart (``rst_capN_n``) during a WAIT inside an open
+       frame: the WAIT's limit keeps counting, no poll runs, and the WAIT
+       fails. With the change CS_n is then 1 where release 1.1 showed 0.
+       A model that fixes each descriptor's vectors when it is accepted
+       predicts the WAIT to succeed and fails correct RTL.
+     - serious
+     - The model gives the idle vectors for both outcomes of a WAIT whose
+       outcome is known only at run time, and the bench picks them by the
+       ``cpl_fail`` it sees. The interface document (Handshake waits) says
+       that such a WAIT fails and closes the frame.
+     - bench ``frame_close`` (each reset in mid-frame), ``cap_reset``
+   * - F3
+     - A ready instant in the last 6 cycles of the limit, inside an open
+       frame with a HOLD behind: either outcome is allowed, and the frame
+       state after it differs, so a bench with one expected set fails one
+       outcome.
+     - serious
+     - As F2: both idle sets, chosen by the observed ``cpl_fail``.
+     - bench ``frame_close``, ``handshake``
+   * - F4
+     - A CONFIG that changes the protocol inside an open SPI frame leaves
+       ``frame_open`` set where no pin shows it, and a later failed WAIT
+       clears it, so a return to SPI shows CS_n 1 where release 1.1 showed 0.
+     - minor
+     - The interface document forbids a protocol change inside an open
+       frame, and the model refuses it, as in release 1.1.
+     - reference model (refuses the sequence)
+   * - F5
+     - The plan tapped ``fail``'s next state at the ``fail`` register, up to
+       365 um from the spare mux in lane 0: the driver would carry 0.121 pF
+       against its 0.100 pF limit, with a slew of 1.81 ns.
+     - serious
+     - The mux taps the net beside its driver, which stands next to the
+       expander, and each lane's spare is chosen by the distance to the
+       drivers (``flow/scripts/frame_close.tcl``).
+     - sign-off ``electrical`` and ``slack`` at the frame close level
+   * - F6
+     - The spare cells are ``dont_touch``, which refuses every connection
+       (ODB-0370).
+     - minor
+     - The ECO stage lifts the flag on the four muxes around the change.
+     - ECO stage log
+   * - H1
+     - Sign-off's ``clock_skew_ns`` reads 0.615 ns in S16, above 0.6 ns,
+       while the README gave the clock report's 0.548 ns "over the same
+       registers". The clock report measured flops only. Sign-off's figure
+       is set by two lockup latches in shift; over the flops and SRAM
+       clock pins, which the target covers, S16 gives 0.622 ns.
+     - serious
+     - The specification (Clock insertion) states which sinks the target
+       covers and why; the clock report adds the SRAM pins, clock gates and
+       lockup latches and judges the flops and SRAM pins against 0.6 ns.
+       The miss stands in ``tb/pending`` until a base release fixes the
+       SRAM branch of the tree.
+     - clock report (fails on S16, listed); its bad input
+       ``clock_late_sram_clock``
+   * - H2
+     - The README was 15 KB, mostly release history and flow narrative, where
+       the requirements ask for a short one.
+     - minor
+     - History moved to the release notes and the run record; the README
+       keeps the design, the picture, the status, the target table, what is
+       open and the commands.
+     - README

@@ -375,6 +375,21 @@ strobe.
      - TCK at ``cpol``, TMS 0, TDI 0
 
 An SPI frame opens with a SHIFT and closes after a SHIFT with ``end`` set.
+From release 1.2 it also closes after a descriptor of the lane that completes
+with ``cpl_fail`` (a WAIT ended by its limit, a VOID that the sender writes,
+or the VOID that replaces a stream error or a descriptor with a forward
+dependency). From the cycle after that descriptor's last vector, CS_n shows
+1 until the next SHIFT opens a frame, so a DUT that never became ready does
+not take the next transfer as part of the failed one. In release 1.1 such a
+descriptor left the frame open, and CS_n stayed 0 through the idle vectors
+that followed and into the next SHIFT. A WAIT that ends ready leaves the
+frame open, and PARALLEL, I2C and JTAG lanes are unchanged.
+
+As after a SHIFT with ``end`` set, a SHIFT that starts in the very next cycle
+shows CS_n 0 in its first bus cycle, so no cycle of CS_n high is seen. A test
+program that needs CS_n high between the failed transfer and the next one puts
+a HOLD between them. A CONFIG that changes a lane's protocol while its SPI
+frame is open is not allowed.
 After reset every lane is PARALLEL at ratio 2 with a wait limit of 65,536.
 
 A CONFIG descriptor takes one core cycle, in which its lane shows idle
@@ -420,6 +435,12 @@ A WAIT whose polls are not ready ends after exactly ``wait_limit`` core
 cycles of its vectors, completing with ``cpl_fail``. Where a ready instant
 falls in the last 6 cycles of the limit, either outcome is allowed, and the
 WAIT completes once.
+
+From release 1.2 a WAIT that completes with ``cpl_fail`` closes an open SPI
+frame (see Vectors). Where either outcome is allowed, the frame closes exactly
+when the WAIT completes with ``cpl_fail``, and stays open when it ends ready.
+A WAIT whose limit runs out during a capture restart completes with
+``cpl_fail`` and closes the frame too.
 
 Capture interface
 -----------------

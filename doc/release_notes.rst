@@ -19,6 +19,15 @@ its first hour. The record is the run record "Area and margin recovery for
 release 1.1", section "Release runs (S11 to S16)". Release 1.0 stays
 buildable with ``make signoff PAE_FLOW=1.0``.
 
+Two other whole runs stand behind the release. S15, ``make signoff
+ECO_ACCESS_RESTART=1`` of the commit before it (dcd09a6) from a clean
+checkout, gave the same final database and the same figures. S11, ``make
+signoff`` of commit 081124d, the 1.1 flow without the restart, also passed
+as a whole, in 202 minutes and with 609 diodes. S12 to S15 ran beside and
+after it. ``make signoff ECO_ACCESS_RESTART=0`` still runs 081124d's flow.
+After S16, ``signoff run --release`` on S16's database gave ``SIGNOFF
+PASS`` with 29 passed, and ``signoff lock`` gave ``LOCK PASS``.
+
 What changed against 1.0
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -31,7 +40,9 @@ What changed against 1.0
 * Electrical repair ahead of routing. Slew, capacitance and fan-out are
   repaired at both corners after global routing, so the base routed
   database has no electrical miss and the electrical ECO round, with its
-  whole reroute, is gone.
+  whole reroute, is gone. S8's base database had 209 slew and 16
+  capacitance misses at ss. 1.1's base database is S10's (the same
+  checksum), on which ``signoff run --only electrical`` passed 19 of 19.
 * Hold. Hold is repaired after global routing in both modes, and a hold
   round after routing, with each corner extracted on the kit's rules,
   repairs the capture inputs that shift mode times against ``clk_core``.
@@ -42,6 +53,12 @@ What changed against 1.0
   A round whose router call stops on ``DRT-1231`` runs again with that
   pin's net rerouted, so each round routes only what it changed; in S16
   the four rounds took 34 minutes.
+* Design review. Of the findings on release 1.0, G2 (electrical repair
+  ahead of routing), G3 (hold at ff at least +0.040 ns in both modes), G4
+  (releases named by their commit) and G5 (power as sign-off counts it)
+  are closed, and G1's count target (at most 1,000 diodes) is met.
+* Known risks. The sign-off analysis of the known risks was run again on
+  S16 (``make risk-report``).
 
 Sign-off figures of 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -68,17 +85,22 @@ Every figure is from S16; the README's target table gives the full list.
      - 3.0 to 3.4 ns
      - 3.032 to 3.369 ns
      - 3.065 to 3.383 ns
-   * - clk_core skew over all registers
+   * - clk_core skew over the 5,111 flip-flops (clock report)
      - 0.6 ns
      - 0.548 ns
      - 0.515 ns
+   * - sign-off's ``clock_skew_ns``, which also covers sinks that the
+       clock report leaves out
+     - no bar in sign-off
+     - 0.615 ns
+     - 0.587 ns
    * - Gray buses, worst delay and spread at ss
      - 10 ns, 2.0 ns
      - 2.212 ns, 1.255 ns
      - 1.29 ns, 0.47 ns
-   * - static IR drop, worse rail
+   * - static IR drop, VSS and VDD
      - 3% per rail
-     - 0.32%
+     - 0.32%, 0.31%
      - 0.32%
    * - die
      - 1.5:1, at most 4,190,000 um2
@@ -88,6 +110,14 @@ Every figure is from S16; the README's target table gives the full list.
      - about 29,000 synthesized
      - 32,924, of which 504 antenna diodes
      - 35,248, of which 3,622 antenna diodes
+   * - diodes on nets that keep the antenna rules without them
+     - none, at most 1,000 diodes in all (design review, G1)
+     - 193 on 58 nets
+     - 2,492 on 325 nets
+   * - slew and capacitance misses before any ECO round, ss
+     - none
+     - none
+     - 209 and 16
    * - standard-cell area, utilization
      - 46% at the start
      - 357,913 um2, 47.50%
@@ -98,23 +128,57 @@ Every figure is from S16; the README's target table gives the full list.
      - 84.46 mW, 36.50 mW in the SRAMs
    * - ``make signoff`` duration
      - none
-     - 96 minutes
+     - 96 minutes, another whole run beside it for the first 60
      - 106 minutes
 
+Both releases have the same die (4,124,387 um2), placement and clock tree.
+Synthesis gives 28,687 standard cells at ``SCOREBOARD_DEPTH`` 48 (Yosys
+counts 28,693 with the six SRAMs). The routed count without fill, taps and
+macros adds the buffers, the clock tree and the antenna diodes.
+
+Sign-off counts each SRAM at its Liberty power on the workload (2.32 mW for
+a lane queue, 1.61 mW for a timing-set SRAM in S16) and adds the 4 mW per
+SRAM of the limits on top. The IR drop is computed at that same power, so
+it is conservative against the specification's 4 mW per SRAM. By group,
+S16's 84.66 mW is 22.29 mW in the clock network, 21.70 mW in sequential
+cells, 4.16 mW in combinational cells and 36.50 mW in the macros (S8:
+22.28, 21.74, 3.93 and 36.50 of 84.46 mW).
+
 The hand-off views were rebuilt by ``make handoff`` from S16's database;
-their manifest is ``runs/S16_handoff_manifest.txt``.
+their manifest is ``runs/S16_handoff_manifest.txt``. The layout picture
+``runs/routed.png`` is S16's, drawn by ``make picture``
+(scripts/layout_boxes.tcl and scripts/layout_picture.py).
 
 Known limits of 1.1
 ~~~~~~~~~~~~~~~~~~~
 
 * 193 of the 504 diodes sit on 58 nets that keep the antenna rules
-  without them (runs/S16_antenna_survey.txt), most of them put back by the
-  diodes round's own repair after it routed those nets again.
+  without them (runs/S16_antenna_survey.txt), so G1's second target is not
+  met. On 53 of those nets the diodes round took the diodes off, the new
+  route broke a rule, and the repair after routing put diodes back and
+  routed the net once more, a route that needs none. Four attempts are
+  recorded. Removing diodes without routing their nets again would be the
+  next attempt.
 * The shift-mode hold repair after global routing puts delay cells on Gray
-  pointer bits, so the worst spread is 1.255 ns against the 2.0 ns budget
-  (0.47 ns in 1.0).
+  pointer bits (1.23 ns on bit 3 of lane 1's write pointer), because in
+  shift mode the crossing is a same-clock path. Every bus stays within its
+  budgets, but the worst spread is 1.255 ns against the 2.0 ns budget
+  (0.47 ns in 1.0). The synchronizers' first stages, on no scan chain,
+  should be kept out of that repair.
 * The ``clk_core`` port window is met with about 0.03 ns at each end
-  (3.032 and 3.369 ns).
+  (3.032 and 3.369 ns). The vector registers set the bottom, and
+  ``u_ingress.beat[2]`` and ``cpl_fail[0]`` set the top with no earlier
+  clock leaf within 400 um.
+* Hold at ff (+0.056 ns in func, +0.054 ns in shift) comes from the hold
+  round after routing. Shift mode times the capture inputs against
+  ``clk_core``, and no repair before routing sees them.
+* The ``clk_core`` skew reads 0.548 ns over the 5,111 flip-flops (clock
+  report), while sign-off's ``clock_skew_ns`` reads 0.615 ns, which covers
+  sinks that the clock report leaves out. Sign-off sets that figure no bar
+  and passed. Which figure holds against the 0.6 ns target is being
+  settled.
+* Per-net layer assignment of long nets, asked for in G1, is not done,
+  because the installed global router has none.
 * SRAM timing and power rest on the kit's typical-only views, scaled to
   each corner, so every figure that involves an SRAM is an estimate.
 
@@ -175,8 +239,14 @@ same (runs record "Routing closure", S9).
        shift conditions
 
 The documents that go with it are the specification, the interface
-document, the integration notes, the verification plan and the sign-off
-analysis of the known risks.
+document, the design review, the ordering-protocol models (``make model``),
+the integration notes, the verification plan with the reference model and
+the self-checking testbench, and the sign-off analysis of the known risks.
+The release also carries the constraints of both modes, the flow to a
+routed GDS with the floorplan, power grid, scan chains, clock trees, SRAM
+interface registers and spare cells of the plan, the ECO stage on the
+routed database and ``make signoff``. The layout picture of S8 is
+``runs/S8_routed.png``.
 
 Sign-off figures
 ~~~~~~~~~~~~~~~~
@@ -199,7 +269,7 @@ Every figure is from S8, and each equals S7's. The README's target table gives t
    * - clk_core insertion at the port registers
      - 3.0 to 3.4 ns
      - 3.065 to 3.383 ns
-   * - clk_core skew over all registers
+   * - clk_core skew over the flip-flops (clock report)
      - 0.6 ns
      - 0.515 ns
    * - Gray buses, worst delay and spread
@@ -224,4 +294,5 @@ corner, so every figure that involves an SRAM is an estimate. Setup at ss
 and the top of the port window (3.383 ns against 3.4) are met with little
 margin. The block holds about 29,000 synthesized cells where the
 requirements expected about 35,000, because the plan's units at full size
-need no more (Ullswater-PAE specification, Scoreboard size).
+need no more (Ullswater-PAE specification, Scoreboard size). No logic was
+added to reach a size.

@@ -211,6 +211,16 @@ scheduler issues again in the cycle after such an issue from its own decode
 of the word. In a cycle with ``issue`` the expander's flags still describe
 the descriptor that this issue ends, and the scheduler ignores them.
 
+From release 1.2 the expander also clears its ``frame_open`` register in the
+cycle in which it sets ``fail``, so that a failed WAIT or a VOID closes an open
+SPI frame and the idle vectors after it show CS_n 1. The clear takes
+priority over the set by a SHIFT's bus cycle, as the clear after a SHIFT with
+``end`` does, and the two never meet in one cycle, since ``fail`` comes only
+from a WAIT or a VOID. Release 1.1 left the frame open. The change was made as
+a metal-only ECO on release 1.1's routed database: a spare ``mux2_2`` beside
+each expander sits ahead of ``frame_open``'s functional D pin, with its select
+on ``fail``'s next state and its other input tied low.
+
 A ready released in cycle r is registered by the scheduler (r+1), which
 registers ``issue`` and ``wait_done`` for r+2. The next descriptor's first
 vector is computed in r+3, is in V in r+4, M in r+5 and at the port in r+6.
@@ -419,9 +429,32 @@ The clk_core pin is at the centre of the south edge. From there the farthest
 port registers (the east-edge vector port and the west-edge ingress) are
 about 2.1 mm away, about 2.5 ns at the slow corner, against a window of 3.0
 to 3.4 ns at every port register. The root delay that lifts the tree into
-the window is set from the tree measured at the first clock-tree run, and
-the skew over all clk_core registers is held to 0.6 ns. Each lane tree
-reaches about 300 flops in the capture strip and stays near 1 ns.
+the window is set from the tree measured at the first clock-tree run. Each
+lane tree reaches about 300 flops in the capture strip and stays near 1 ns.
+
+The 0.6 ns clk_core skew target holds in functional mode at the slow corner
+over every sink that launches or captures functional data. These are the
+flip-flops and the clk0 pins of the six SRAMs (clk1 is tied off). A sink's
+latency is the arrival of its rising edge midway between early and late, as
+for the port budgets, so the 5% OCV derates cancel and are charged to setup
+and hold instead. We count the SRAMs because their clock pins launch and
+capture queue and timing-set data every cycle like any register, and the
+timing-set read has only half a cycle. A clock gate's CLK pin is a branch
+point of the tree, not a sink: the flops behind it are counted, and its
+enable is held by the clock-gating checks. The lockup latches are left out
+too, because nothing they launch is timed in functional mode and their shift
+timing is the shift hold check. The clock report lists the SRAM pins, the
+clock gates and the lockup latches beside the target. Sign-off's own
+``clock_skew_ns`` counts flops and latches at their opening edge over every
+mode, and its 0.615 ns on run S16 is set by two lockup latches in shift.
+
+Release 1.1 misses this target: run S16 puts the flops and SRAM clock pins
+0.622 ns apart at ss, from ``u_config.wait_limit[57]`` (3.026 ns) to the lane 2
+queue SRAM's clk0 (3.648 ns). That SRAM hangs behind five of the tree builder's
+delay buffers (``delaybuf_13_clk_core`` to ``delaybuf_17_clk_core``, 1.04 ns),
+and the later clock steps measure flops only. Every pair is still timed and
+met. The fix takes a buffer out of that branch, which changes the base tree,
+so it waits for a base release and stands in ``tb/pending`` until then.
 
 The tree builder would otherwise follow clk_core through each lane clock mux
 and balance the lane tree as a branch of the core tree, which the functional

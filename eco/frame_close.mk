@@ -35,7 +35,7 @@ frame-close-bench: frame-close-source
 
 # Netlist of the patched RTL, by the base's synthesis settings, for the equivalence proof
 $(FRAME_CLOSE_RESULTS)/1_2_yosys.v: $(FRAME_CLOSE_SOURCE)/design.json | sram-views
-	$(FRAME_CLOSE_MAKE) VERILOG_FILES="$(sort $(abspath $(wildcard $(FRAME_CLOSE_SOURCE)/rtl/*.sv)))" \
+	$(FRAME_CLOSE_MAKE) VERILOG_FILES="$$(ls $(abspath $(FRAME_CLOSE_SOURCE))/rtl/*.sv | sort | tr '\n' ' ')" \
 	    $(FRAME_CLOSE_RESULTS)/1_2_yosys.v
 	test -f $@
 

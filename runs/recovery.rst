@@ -11,10 +11,12 @@ the diode and electrical targets, but the project's clock report put the
 descriptor and completion registers 0.026 ns past the port window. Two ECO
 rounds added after it, ``ports`` and ``hold``, closed the window and shift
 hold on copies of S10's database (Q1, H4), and S11, the whole ``make
-signoff`` of commit 081124d with those rounds, passed every check: it is
-release 1.1 (section "Release runs (S11 to S16)"). Trials start from S8's clock-tree
-database (``4_cts.odb``, identical in every rebuild) in flow variants of
-their own, so each differs from S8 only in what comes after the tree.
+signoff`` of commit 081124d with those rounds, passed every check. Release
+1.1 is commit b41bab1, the same flow with each round rerouting only what
+it changed, and its release run is S16 (section "Release runs (S11 to
+S16)"). Trials start from S8's clock-tree database (``4_cts.odb``,
+identical in every rebuild) in flow variants of their own, so each differs
+from S8 only in what comes after the tree.
 
 Antenna diodes (G1)
 -------------------
@@ -263,9 +265,10 @@ Release identity (G4)
 were never part of what landed, so the README's "tag ``v1.0``" named
 nothing that a reader could find. The README and the release notes now name
 each release by its commit: 1.0 is c287db9
-(c287db914ee9c90a5eeb2aeb72b46ac2b2c1a337), 1.1 is 081124d
-(081124d17abfa4c54ffae656916f7d915be2c9c5). A clone may add a tag, but the
-commit is the reference.
+(c287db914ee9c90a5eeb2aeb72b46ac2b2c1a337), 1.1 is b41bab1
+(b41bab1d53b299ece9d3dc59e9bdb42a9117b93a). S11's commit, the first with
+flow 1.1 as the default, is 081124d (081124d17abfa4c54ffae656916f7d915be2c9c5).
+A clone may add a tag, but the commit is the reference.
 
 Power as stated (G5)
 --------------------
@@ -617,7 +620,7 @@ The rounds after the diodes round added 101 diodes, ending at 609.
    * - clk_core port window
      - 3.065 to 3.383 ns
      - 3.034 to 3.333 ns
-   * - clk_core insertion and skew, all registers
+   * - clk_core insertion and skew, all flip-flops (clock report)
      - 3.065 / 3.236 / 3.579 ns, 0.515 ns
      - 3.030 / 3.251 / 3.558 ns, 0.528 ns
    * - ``make signoff`` duration
@@ -787,7 +790,7 @@ pending row off the locked list).
      - 3.065 to 3.383 ns
      - 3.034 to 3.333 ns
      - 3.032 to 3.369 ns
-   * - clk_core skew, all registers
+   * - clk_core skew, all flip-flops (clock report)
      - 0.515 ns
      - 0.528 ns
      - 0.548 ns
@@ -837,7 +840,9 @@ Not done
 
 * G1's second target: 193 of S16's 504 diodes sit on 58 nets that keep
   the rules without them. Four attempts are recorded above; the cause of
-  what remains is the diodes round's own reroute and repair.
+  what remains is the diodes round's own reroute and repair (53 of the 58
+  nets). Removing the diodes without routing their nets again is the next
+  attempt.
 * Per-net layer assignment of long nets: the installed global router has
   none.
 * The Gray pointer buses carry hold buffers from the shift-mode hold repair
@@ -846,7 +851,16 @@ Not done
   within the 2.0 ns budget. Keeping the synchronizers' first stages, which
   are on no scan chain, out of that repair would remove them.
 * The ``clk_core`` port window has 0.031 ns left at the top in S16
-  (3.369 ns) and 0.032 ns at the bottom (3.032 ns).
-* Sign-off's ``clock_skew_ns`` figure is 0.615 ns in S16 (0.587 ns in S8),
-  against the clock report's 0.548 ns; sign-off sets it no bar, and how it
-  computes it was not read.
+  (3.369 ns) and 0.032 ns at the bottom (3.032 ns). At the top,
+  ``u_ingress.beat[2]`` and ``cpl_fail[0]`` have no earlier clock leaf
+  within 400 um.
+* The ``clk_core`` skew reads 0.548 ns over the 5,111 flip-flops in the
+  clock report on S16 (0.515 ns in S8). scripts/clock_report.tcl measures
+  flops only and leaves out the SRAMs' clock pins, the clock gates and the
+  lockup latches. Sign-off's ``clock_skew_ns`` reads 0.615 ns in S16
+  (0.587 ns in S8) and covers sinks that the clock report leaves out.
+  Sign-off sets that figure no bar and passed. Which sinks set 0.615 ns is
+  being measured, and the target's figure is being settled.
+* Hold at ff is +0.054 ns in shift and +0.056 ns in func in S16, from the
+  hold round after routing. Shift mode times the capture inputs against
+  ``clk_core``, and no repair before routing sees them (section "Run S10").

@@ -369,7 +369,7 @@ stage reached.
      - 7 delay cells, no diode
    * - S11
      - clean checkout of commit 081124d (flow 1.1 the default), empty home
-       folder, the release run of 1.1
+       folder, the first whole run with the ports and hold rounds
      - the whole of ``make signoff`` in one uninterrupted run, ``--record``,
        ``SIGNOFF PASS``, every project check passed
      - +0.271
@@ -465,7 +465,7 @@ dab81aa, a side-branch commit with the records of E1 to E4, H5 and H6 and
 the restart's flow settings: 14 of 14 passed in 10 minutes. CI16 ran it on
 commit bc421f9, release 1.1's records: 14 of 14 passed in 6 minutes.
 
-The RTL is frozen at commit efdce62, the RTL of every run from P3 on. The
+The RTL was frozen at commit efdce62, the RTL of every run from P3 on. The
 reports of S1 call for no RTL change: the setup misses and the clock skew
 miss come from the unconverged routing, hold on the capture inputs passes
 (worst lane +0.217 ns at ss and +0.620 ns at ff, port timing on S1), and the scan and four-state
@@ -475,6 +475,7 @@ quarters of the router's violations in the scheduler's block, so the
 scoreboard's entries count distances instead of comparing against
 broadcast lane counts. Its ports are cycle-exact to efdce62 (an induction
 proof at depth 48), and the bench, mutants and coverage were run again.
+The RTL is frozen again at 223b431.
 
 S1 is the first full sign-off run, on the R4 database of commit 951cfed,
 with ``--record``. Its WNS, TNS and hold figures are sign-off's, with
@@ -494,10 +495,10 @@ on a copy of S10 (called P1 in one commit message; P1 above is the first
 placement). E1 to E4, H5 and H6 are trials of the ECO rounds' routing and
 of the hold round's extraction, recorded in the same place; their WNS and
 hold figures are the round's own extraction, not sign-off's. The WNS,
-TNS and hold figures of S6 to S9 and H3 are sign-off's. S11 is the release
-run of 1.1 and S12 to S15 the whole runs beside it, recorded in "Area and
-margin recovery for release 1.1", section "Release runs (S11 to S16)"; their
-WNS, TNS and hold figures are sign-off's.
+TNS and hold figures of S6 to S9 and H3 are sign-off's. S16 is the release
+run of 1.1, and S11 to S15 the whole runs before and beside it, recorded in
+"Area and margin recovery for release 1.1", section "Release runs (S11 to
+S16)"; their WNS, TNS and hold figures are sign-off's.
 
 The records beside this table are "First placement (P1 to P3)", "First
 clock tree (C1)", "The project's own checks on C1 and their bad inputs",

@@ -55,6 +55,7 @@ check-faults:
 	fault xcheck_sram_on_vec_valid '^FAIL  vec_valid ' scripts/xcheck; \
 	fault gray_bit_detour '^FAIL  lane 2 write pointer, ss_100C_1v60 .*spread over' $(CHECK_OPENROAD) scripts/gray_report.tcl; \
 	fault clock_late_capture_register '^FAIL  rclk1, capture registers ' $(CHECK_OPENROAD) scripts/clock_report.tcl; \
+	fault clock_late_sram_clock '^FAIL  clk_core, flops and SRAM clock pins .* to u_tset.u_sram_low.u_macro/clk0 ' $(CHECK_OPENROAD) scripts/clock_report.tcl; \
 	fault port_slow_vector_bit '^FAIL  vector outputs ' $(CHECK_OPENROAD) scripts/port_timing.tcl; \
 	fault risk_tset_read_cut '^MISSING  timing-set read: u_tset.u_sram_low.u_macro/dout0.7. reaches no register' env PAE_RISK_CORNERS=ss_100C_1v60 $(CHECK_OPENROAD) scripts/risk_report.tcl; \
 	echo "check_faults: $$passed passed, $$failed failed"; \

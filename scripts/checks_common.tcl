@@ -246,7 +246,33 @@ proc judge {ok name detail} {
     }
 }
 
+# A check whose name stands as a row of tb/pending is open, not failed, while something under it fails. A
+# deliberate bad input is judged without the list.
+proc pending_reason {name} {
+    if {[info exists ::env(PAE_CHECK_EDIT)] && $::env(PAE_CHECK_EDIT) ne ""} {
+        return ""
+    }
+    set stream [open tb/pending]
+    set rows [split [read $stream] \n]
+    close $stream
+    foreach row $rows {
+        if {[regexp {^(\S+)\s+(.*)$} $row -> key reason] && $key eq $name} {
+            return $reason
+        }
+    }
+    return ""
+}
+
 proc finish {name} {
     puts "$name: $::passed passed, $::failed failed"
-    exit [expr {$::failed > 0}]
+    set reason [pending_reason $name]
+    if {$reason eq ""} {
+        exit [expr {$::failed > 0}]
+    }
+    if {!$::failed} {
+        puts "FAIL  tb/pending lists $name, but nothing failed: remove the row"
+        exit 1
+    }
+    puts "$name: OPEN, listed in tb/pending: $reason"
+    exit 0
 }

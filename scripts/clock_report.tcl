@@ -5,16 +5,18 @@ set name clock_report
 set sessions {func_ss_100C_1v60 shift_ss_100C_1v60 shift_ff_n40C_1v95}
 set clocks {clk_core rclk0 rclk1 rclk2 rclk3}
 
-# Clock latency of a register clock pin, midway between early and late, as for the port budgets
-proc pin_latency {pin clock} {
+# Clock latency of a clock pin at one edge, midway between early and late, as for the port budgets
+proc pin_latency {pin clock {edge rise}} {
     set vertex [lindex [$pin vertices] 0]
+    set mark [expr {$edge eq "rise" ? "\\^" : "v"}]
+    set origin [ns [[sta::find_clock $clock] time $edge]]
     set times {}
     foreach side {min max} {
-        set paths [$vertex path_iterator rise $side]
+        set paths [$vertex path_iterator $edge $side]
         while {[$paths has_next]} {
             set path [$paths next]
-            if {[regexp "^\\S+ \\S+ \\S+ $clock \\^ \\(clock prop\\)" [$path tag]]} {
-                lappend times [ns [$path arrival]]
+            if {[regexp "^\\S+ \\S+ \\S+ $clock $mark \\(clock prop\\)" [$path tag]]} {
+                lappend times [expr {[ns [$path arrival]] - $origin}]
             }
         }
         $paths finish
@@ -27,6 +29,17 @@ proc pin_latency {pin clock} {
 
 proc is_flop {cell} {
     return [regexp {__(s?e?df[a-z]+)_[0-9]+$} [get_property $cell ref_name]]
+}
+
+# Count, min, mean and max of a dict of latencies, with the earliest and latest sink
+proc spread_of {latencies} {
+    if {![dict size $latencies]} {
+        return {0 0 0 0 {} {}}
+    }
+    set ordered [lsort -real -stride 2 -index 1 $latencies]
+    set values [dict values $latencies]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    return [list [llength $values] [lindex $ordered 1] $mean [lindex $ordered end] [lindex $ordered 0] [lindex $ordered end-1]]
 }
 
 # One mode and corner in its own session
@@ -65,7 +78,7 @@ if {[info exists ::env(PAE_CHECK_SESSION)]} {
         exit 0
     }
 
-    # Register latencies, flops only: SRAMs, clock gates and the lockup latches are left out
+    # Flop latencies
     sta::worst_slack_cmd max
     set latencies {}
     foreach clock $clocks {
@@ -110,6 +123,64 @@ if {[info exists ::env(PAE_CHECK_SESSION)]} {
         set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
         emit $rows row group $group $clock [llength $values] [tcl::mathfunc::min {*}$values] $mean [tcl::mathfunc::max {*}$values]
     }
+
+    # SRAM clock pins and clock gates
+    # A clock pin off every clock must be tied, or the macro or gate is left unclocked.
+    set sinks {}
+    set tied {}
+    set unclocked {}
+    foreach {class cells} [list sram [get_cells -hierarchical -filter "is_memory==1"] gate [get_cells -hierarchical -filter "is_clock_gate==1"]] {
+        dict set sinks $class {}
+        dict set tied $class 0
+        dict set unclocked $class {}
+        if {![llength $cells]} continue
+        foreach pin [get_pins -of_objects $cells -filter "is_clock==1"] {
+            set on_clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
+            set latency ""
+            if {"clk_core" in $on_clocks} {
+                set latency [pin_latency $pin clk_core]
+            } elseif {[llength $on_clocks]} {
+                continue
+            } elseif {[sta::pin_sim_logic_value $pin] in {0 1}} {
+                dict incr tied $class
+                continue
+            }
+            if {$latency eq ""} {
+                dict lappend unclocked $class [get_full_name $pin]
+            } else {
+                dict set sinks $class [get_full_name $pin] $latency
+            }
+        }
+    }
+
+    # Lockup latches
+    # A latch is measured at its opening edge, the fall at GATE_N, as the port budgets' mean arrival takes it.
+    dict set sinks latch {}
+    dict set tied latch 0
+    dict set unclocked latch {}
+    foreach pin [all_registers -clock clk_core -clock_pins -level_sensitive] {
+        set edge [expr {[string match *_N [get_property $pin lib_pin_name]] ? "fall" : "rise"}]
+        set latency [pin_latency $pin clk_core $edge]
+        if {$latency eq ""} {
+            dict lappend unclocked latch [get_full_name $pin]
+        } else {
+            dict set sinks latch [get_full_name $pin] $latency
+        }
+    }
+
+    # Skew target: flops and SRAM clock pins
+    dict set sinks target [dict merge [dict get $latencies clk_core] [dict get $sinks sram]]
+    dict set tied target [dict get $tied sram]
+    dict set unclocked target [dict get $unclocked sram]
+
+    foreach {class group} {
+        sram "clk_core, SRAM clock pins"
+        gate "clk_core, clock gates"
+        latch "clk_core, lockup latches"
+        target "clk_core, flops and SRAM clock pins"
+    } {
+        emit $rows row sinks $group clk_core {*}[spread_of [dict get $sinks $class]] [dict get $tied $class] [dict get $unclocked $class]
+    }
     puts $rows done
     close $rows
     exit 0
@@ -128,6 +199,14 @@ set targets {
 foreach lane {0 1 2 3} {
     dict set targets "rclk$lane, all registers" {{} 3.0 0.5}
     dict set targets "rclk$lane, capture registers" {{} 3.0 0.5}
+}
+
+# Other clk_core sinks: what is counted, the skew limit, and why a class is outside the skew target
+set sink_targets {
+    "clk_core, SRAM clock pins"            {pins {} "in the skew target"}
+    "clk_core, clock gates"                {gates {} "outside the skew target, which counts the flops behind each gate"}
+    "clk_core, lockup latches"             {latches {} "outside the skew target, scan only"}
+    "clk_core, flops and SRAM clock pins"  {sinks 0.6 {}}
 }
 
 foreach session $sessions {
@@ -169,6 +248,29 @@ foreach session $sessions {
             }
             continue
         }
+        if {[lindex $line 1] eq "sinks"} {
+            lassign $line - - group clock count low mean high earliest latest tied unclocked
+            lassign [dict get $sink_targets $group] noun skew_limit role
+            set skew [expr {$high - $low}]
+            if {!$count} {
+                judge 0 $group "none found on $clock"
+                continue
+            }
+            if {[llength $unclocked]} {
+                judge 0 $group "[llength $unclocked] $noun neither on a clock nor tied: [join $unclocked {, }]"
+                continue
+            }
+            set figures [format "%4d %s, insertion %.3f / %.3f / %.3f ns" $count $noun $low $mean $high]
+            if {$tied} {
+                append figures ", $tied tied off"
+            }
+            if {$skew_limit eq ""} {
+                judge 1 $group [format "%s, spread %.3f ns (%s)" $figures $skew $role]
+            } else {
+                judge [expr {$skew <= $skew_limit}] $group [format "%s, skew %.3f ns from %s to %s (target skew %s)" $figures $skew $earliest $latest $skew_limit]
+            }
+            continue
+        }
         lassign $line - - group clock count low mean high
         incr measured
         if {!$count} {
@@ -205,4 +307,5 @@ foreach session $sessions {
 }
 puts ""
 puts "Insertion is min / mean / max over the group's flops, each midway between its early and late arrival."
+puts "SRAM clock pins and clock gates are measured the same way at the rising edge, latches at their opening edge."
 finish $name
