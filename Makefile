@@ -83,9 +83,12 @@ check-floorplan-fault:
 # Layout picture, committed in runs/: the final database by default, PICTURE_ODB and PICTURE name others
 PICTURE_ODB ?= $(FINAL_RESULTS)/6_final.odb
 PICTURE ?= runs/routed.png
+# 1 marks the spare cells in use
+PICTURE_SPARES ?= 0
 .PHONY: picture
 picture:
-	PAE_ODB=$(PICTURE_ODB) PAE_BOXES=build/picture_boxes.txt openroad -exit -no_init scripts/layout_boxes.tcl
+	PAE_ODB=$(PICTURE_ODB) PAE_BOXES=build/picture_boxes.txt PAE_MARK_SPARES=$(PICTURE_SPARES) \
+	    openroad -exit -no_init scripts/layout_boxes.tcl
 	$(PYTHON_EXE) scripts/layout_picture.py build/picture_boxes.txt $(PICTURE) 900
 
 # Routing pictures of one flow variant: detailed-route markers and global-route usage by layer

@@ -3,7 +3,9 @@
 
 CHECK_ODB ?=
 CHECK_LISTING ?=
-CHECK_ENV := PAE_CHECK_ODB=$(CHECK_ODB) $(if $(CHECK_LISTING),PAE_CHECK_LISTING=$(CHECK_LISTING))
+# The sign-off run whose parasitics the checks read, by its folder under build/signoff
+CHECK_SIGNOFF ?= ullswater_pae
+CHECK_ENV := PAE_CHECK_ODB=$(CHECK_ODB) $(if $(CHECK_LISTING),PAE_CHECK_LISTING=$(CHECK_LISTING)) PAE_CHECK_SIGNOFF=$(CHECK_SIGNOFF)
 CHECK_OPENROAD := openroad -exit -no_init
 
 .PHONY: checks scan-sim xcheck gray-report clock-report port-timing risk-report check-faults

@@ -108,7 +108,11 @@ proc load_timing {corner mode} {
     set spef ""
     set routed [is_routed $block]
     if {$routed} {
-        foreach candidate [list build/signoff/ullswater_pae/parasitics/$corner.spef [file rootname $database].spef] {
+        set level ullswater_pae
+        if {[info exists ::env(PAE_CHECK_SIGNOFF)] && $::env(PAE_CHECK_SIGNOFF) ne ""} {
+            set level $::env(PAE_CHECK_SIGNOFF)
+        }
+        foreach candidate [list build/signoff/$level/parasitics/$corner.spef [file rootname $database].spef] {
             if {[file exists $candidate] && [file mtime $candidate] >= [file mtime $database]} {
                 set spef $candidate
                 break

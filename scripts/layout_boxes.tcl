@@ -49,6 +49,18 @@ foreach inst [$block getInsts] {
     }
     emit $out $kind [$inst getBBox]
 }
+# Spare cells that a metal-only change put to use, which the picture marks
+if {[info exists ::env(PAE_MARK_SPARES)] && $::env(PAE_MARK_SPARES) eq "1"} {
+    foreach inst [$block getInsts] {
+        if {![string match spare_* [$inst getName]] || [string match *_tie [$inst getName]]} continue
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                emit $out spare [$inst getBBox]
+                break
+            }
+        }
+    }
+}
 foreach blockage [$block getBlockages] {
     emit $out blockage [$blockage getBBox]
 }

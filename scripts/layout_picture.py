@@ -14,7 +14,7 @@ styles = [
     ("scheduler", 0x9467bd, 0), ("ingress", 0x17becf, 0), ("merger", 0xff7f0e, 0),
     ("tset", 0xbcbd22, 0), ("capture", 0x2ca02c, 0), ("deskew", 0xd62728, 0),
     ("macro", 0x404040, 1), ("data_pin", 0xff0000, 0), ("control_pin", 0x0000ff, 0),
-    ("port", 0x000000, 0),
+    ("port", 0x000000, 0), ("spare", 0xff00ff, 0),
 ]
 layout = db.Layout()
 layout.dbu = 0.001
@@ -31,6 +31,10 @@ with open(boxes_path) as boxes:
         if kind in ("data_pin", "control_pin", "port"):
             x, y = (x1 + x2) // 2, (y1 + y2) // 2
             x1, y1, x2, y2 = x - 4000, y - 4000, x + 4000, y + 4000
+        # Spare cells in use get a 40 um mark.
+        if kind == "spare":
+            x, y = (x1 + x2) // 2, (y1 + y2) // 2
+            x1, y1, x2, y2 = x - 20000, y - 20000, x + 20000, y + 20000
         top.shapes(layers[kind]).insert(db.Box(x1, y1, x2, y2))
 
 view = lay.LayoutView()
