@@ -215,6 +215,31 @@ hold a constant in every mode and drive nothing, so ATPG should treat them as
 unused. A change that puts a spare flop to use brings it into the logic
 without a scan path, and its test coverage must be settled with that change.
 
+Release 1.2 puts four spare ``mux2_2`` cells to use, one beside each
+expander (``spare_expander0_1``, ``spare_expander1_1``, ``spare_expander2_1``
+and ``spare_expander3_1``), for the frame close change below. The other 14
+groups are still whole.
+
+Changes in release 1.2
+----------------------
+
+Release 1.2 changes one behaviour at the vector port and nothing at the
+block's edge. A lane descriptor that completes with ``cpl_fail`` (a WAIT
+ended by its limit, or a VOID) now closes the lane's open SPI frame: from the
+cycle after its last vector, CS_n (pin 3 of the lane) is driven 1 until the
+next SHIFT opens a frame. In release 1.1 the frame stayed open and CS_n stayed
+0. A SHIFT that starts in the very next cycle still shows no cycle of CS_n
+high, as after a SHIFT with ``end``, so test programs that need a CS_n high
+time put a HOLD after a WAIT that may fail. The interface document (Vectors,
+Handshake waits) gives the rule.
+
+The ports, pins, outline, power grid, cells, their places and the clock tree
+are release 1.1's. The change was routed on met1 to met3 (with li1 and the
+vias between them), so the masks from li1 to met3 and their vias change, and
+met4, via4 and met5 do not. Timing at the ports is unchanged: the new gate
+sits on a path between two registers inside the block, and the port timing
+report of the change's database gives the same figures as release 1.1's.
+
 Hand-off views
 --------------
 
