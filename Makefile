@@ -65,7 +65,9 @@ clean:
 -include scripts/checks.mk
 
 # Floorplan and scan targets on the placed database, and the same check on a deliberate bad input
-FLOORPLAN_ENV := PAE_FLOORPLAN_ODB=$(FLOW_RESULTS)/2_floorplan.odb PAE_PLACED_ODB=$(FLOW_RESULTS)/3_place.odb \
+# FLOORPLAN_PLACED names a later database with the same placement, such as the frame close change's
+FLOORPLAN_PLACED ?= $(FLOW_RESULTS)/3_place.odb
+FLOORPLAN_ENV := PAE_FLOORPLAN_ODB=$(FLOW_RESULTS)/2_floorplan.odb PAE_PLACED_ODB=$(FLOORPLAN_PLACED) \
 	PAE_SCAN_LISTING=$(FLOW_RESULTS)/scan_chains.txt PAE_FLOW_CONFIG=flow/config.mk
 
 .PHONY: check-floorplan check-floorplan-fault

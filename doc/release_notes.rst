@@ -172,11 +172,14 @@ Known limits of 1.1
 * Hold at ff (+0.056 ns in func, +0.054 ns in shift) comes from the hold
   round after routing. Shift mode times the capture inputs against
   ``clk_core``, and no repair before routing sees them.
-* The ``clk_core`` skew reads 0.548 ns over the 5,111 flip-flops (clock
-  report), while sign-off's ``clock_skew_ns`` reads 0.615 ns, which covers
-  sinks that the clock report leaves out. Sign-off sets that figure no bar
-  and passed. Which figure holds against the 0.6 ns target is being
-  settled.
+* The ``clk_core`` skew target is missed. Over the flops and the SRAM clock
+  pins, which the target covers (specification, Clock insertion), S16 gives
+  0.622 ns against 0.6 ns: the lane 2 queue SRAM's clock pin sits behind
+  five delay buffers of the tree builder and arrives 0.073 ns after the
+  latest flop. Over the flops alone it is 0.548 ns. Sign-off's own
+  ``clock_skew_ns`` (0.615 ns, no bar) is set by two lockup latches in
+  shift. Every pair is timed and met. The miss stands in ``tb/pending``;
+  its fix changes the base tree.
 * Per-net layer assignment of long nets, asked for in G1, is not done,
   because the installed global router has none.
 * SRAM timing and power rest on the kit's typical-only views, scaled to

@@ -67,5 +67,6 @@ frame-close-signoff: frame-close
 	signoff run $(FRAME_CLOSE_CONFIG) --out $(SIGNOFF_OUT)/ullswater_pae_frame_close -j 6 $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -k checks CHECK_ODB=$(FRAME_CLOSE_RESULTS)/6_final.odb \
 	    CHECK_SIGNOFF=ullswater_pae_frame_close || status=1; \
+	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_PLACED=$(FRAME_CLOSE_RESULTS)/6_final.odb || status=1; \
 	echo "make frame-close-signoff: exit status $$status"; \
 	exit $$status
