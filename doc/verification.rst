@@ -441,6 +441,54 @@ show at the ports.
        cycles with a blocked head over the eleven runs, every one with the
        flag set.
 
+Release 1.2: frame close
+------------------------
+
+Release 1.2's bench is the patched copy that ``make frame-close-source``
+builds from ``eco/frame_close.patch``. Its model closes a lane's SPI frame
+after a descriptor that fails. A WAIT whose outcome is decided only at run
+time (a ready instant in the last 6 cycles of the limit, or a limit that can
+run out during a capture restart) leaves the frame undecided, and every
+record until a SHIFT settles it carries two sets of vectors. The bench keeps
+both as candidates and drops the one that the observed ``cpl_fail``
+contradicts. The model refuses a second such WAIT while a frame is still
+undecided, and a protocol change inside an open frame, as in release 1.1.
+
+The twelfth run, ``frame_close``, runs all four lanes in two passes (SPI at
+ratios 2, 5 and 11 beside PARALLEL, I2C and JTAG lanes) through these
+sequences on every lane:
+
+* a failed WAIT in an open frame with a SHIFT right behind it (CS_n stays 0),
+  and with a HOLD between them (CS_n 1, then a new frame);
+* a VOID that the sender writes, with a HOLD or a SHIFT behind it, and the
+  VOIDs that replace descriptors with a forward dependency;
+* a WAIT that ends ready inside a frame, and a failed WAIT and a VOID with no
+  frame open;
+* a ready instant in each of the last six cycles of the limit, inside an open
+  frame with a HOLD behind;
+* a ``rst_capN_n`` on each lane during a WAIT whose limit runs out in the
+  restart, and during HOLDs and VOIDs, with an ``rclkN`` edge in the first
+  cycle after it ends;
+* ``rst_core_n`` while every lane holds an open frame, then a transfer on
+  every lane at once.
+
+It has 698 records, about 5,200 cycles, and 22 frames decided at run time
+(17 closed by ``cpl_fail`` and 5 kept open). Release 1.1's RTL fails it at the
+first HOLD behind a failed WAIT (``BENCH ERROR cycle 143: lane 0 vector
+mismatch``), and fails ``mix_a`` and ``mix_b`` the same way, while the
+patched RTL passes all twelve runs in 1.74 s of simulation. Five hand-made
+mutants of the new clear term were each caught by ``frame_close``.
+
+On the patched RTL, ``signoff run signoff/ullswater_pae_frame_close.toml
+--only mutants,coverage`` caught 28 of 30 mutants and 18 of 20 in control
+logic (the same four survivors as release 1.1, none in the changed logic)
+and reached 99.56% of lines and 96.86% of branches, against release 1.1's
+99.56% and 96.52%. With ``--seed 2`` it caught 27 of 30 and 15 of 20, where
+release 1.1's bench catches 26 of 30 and 13 of 20. A reachable survivor of
+that draw (bit 6 of a waiter distance) led to a new last section of ``deps``
+with 48 deep waiters in every scoreboard entry. Eight other survivors of
+``--seed 2`` are not answered yet.
+
 The bench's own bounds
 ----------------------
 
