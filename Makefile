@@ -17,6 +17,7 @@ include eco/frame_close.mk
 # Hand-off views of release 1.2 come from the frame close change's database
 HANDOFF_ODB ?= $(FRAME_CLOSE_RESULTS)/6_final.odb
 HANDOFF_GDS ?= $(FRAME_CLOSE_RESULTS)/6_final.gds
+HANDOFF_SIGNOFF ?= $(SIGNOFF_OUT)/ullswater_pae_frame_close
 include flow/handoff.mk
 -include model/model.mk
 

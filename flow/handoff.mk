@@ -2,6 +2,8 @@
 
 HANDOFF_ODB ?= $(FINAL_RESULTS)/6_final.odb
 HANDOFF_GDS ?= $(FINAL_RESULTS)/6_final.gds
+# The sign-off run of that database, whose extraction the views use
+HANDOFF_SIGNOFF ?= build/signoff/ullswater_pae
 HANDOFF_DIR ?= build/handoff
 HANDOFF_LOGS ?= $(HANDOFF_DIR)-logs
 HANDOFF_THREADS ?= 4
@@ -25,7 +27,7 @@ handoff: $(HANDOFF_ODB) $(HANDOFF_GDS) $(HANDOFF_SDCS) $(HANDOFF_SDC_INCLUDES) $
 
 # Parasitics
 	start=$$SECONDS; \
-	flow/scripts/handoff_parasitics $(HANDOFF_ODB) $(HANDOFF_DIR) $(HANDOFF_LOGS) $(HANDOFF_CORNERS) || exit 1; \
+	PAE_HANDOFF_SIGNOFF=$(HANDOFF_SIGNOFF) flow/scripts/handoff_parasitics $(HANDOFF_ODB) $(HANDOFF_DIR) $(HANDOFF_LOGS) $(HANDOFF_CORNERS) || exit 1; \
 	echo "handoff: parasitics took $$((SECONDS - start)) s"
 
 # Sessions
