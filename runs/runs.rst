@@ -433,6 +433,38 @@ stage reached.
      - 0
      - 0 (ECO, incremental)
      - 32,924 placed cells, 357,913 um2, 504 diodes
+   * - F1 to F4
+     - release 1.2's frame close stage on S16's database (S16 clone)
+     - the change routed; F2 and F3 not converged, F4 kept
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - F4: 0 (16 nets, 18 others moved)
+     - 32,924 placed cells, no cell added or moved
+   * - T1
+     - F4's database, the patched RTL's synthesis, release 1.1's model
+     - ``signoff run`` of the frame close level, ``SIGNOFF FAIL`` on the
+       bench (cases from 1.1's model) with every layout and logic check
+       passed
+     - +0.267
+     - 0.00
+     - +0.054
+     - 0
+     - 0
+     - 32,924 placed cells, 357,913 um2
+   * - S17
+     - clean checkout of commit 5cb9497 (frame close stage, 1.1's model),
+       empty home folder
+     - the whole of ``make signoff``, ``--record``: base level ``SIGNOFF
+       PASS``, frame close level ``SIGNOFF FAIL`` on the bench only, 124
+       minutes beside S18
+     - +0.267
+     - 0.00
+     - +0.054
+     - 0
+     - 0 (ECO, incremental)
+     - 32,924 placed cells, 357,913 um2, 504 diodes
 
 CI1 is the continuous-integration script run on a clean clone of commit
 46c0b0b with an empty home folder: lock, design, bench and mutants in 213 s
@@ -463,7 +495,9 @@ b62e7d8, with the 1.1 flow behind ``PAE_FLOW`` and 1.0 the default: 14 of
 round and the records of S10: 14 of 14 passed. CI15 ran it on commit
 dab81aa, a side-branch commit with the records of E1 to E4, H5 and H6 and
 the restart's flow settings: 14 of 14 passed in 10 minutes. CI16 ran it on
-commit bc421f9, release 1.1's records: 14 of 14 passed in 6 minutes.
+commit bc421f9, release 1.1's records: 14 of 14 passed in 6 minutes. CI17 ran it on
+commit 28a9152, with the frame close change's patched copy and its bench
+added: 17 of 17 passed in 7 minutes (its bench 14 s).
 
 The RTL was frozen at commit efdce62, the RTL of every run from P3 on. The
 reports of S1 call for no RTL change: the setup misses and the clock skew
@@ -498,7 +532,10 @@ hold figures are the round's own extraction, not sign-off's. The WNS,
 TNS and hold figures of S6 to S9 and H3 are sign-off's. S16 is the release
 run of 1.1, and S11 to S15 the whole runs before and beside it, recorded in
 "Area and margin recovery for release 1.1", section "Release runs (S11 to
-S16)"; their WNS, TNS and hold figures are sign-off's.
+S16)"; their WNS, TNS and hold figures are sign-off's. F1 to F4, T1 and S17 are recorded in "Frame close: the metal-only
+change of release 1.2"; S17 built the change before its model and bench
+patch was in, and its base level repeated S16 (the same final database
+checksum).
 
 The records beside this table are "First placement (P1 to P3)", "First
 clock tree (C1)", "The project's own checks on C1 and their bad inputs",
