@@ -346,14 +346,18 @@ clock.
 Hand-off status
 ---------------
 
-``make handoff`` builds the views from the routed database after its ECO
-stages (the flow variant ``eco``). In run S16, the release run of 1.1 (one
-uninterrupted ``make signoff`` of commit b41bab1 from a clean checkout with
+From release 1.2, ``make handoff`` builds the views from the frame close
+change's database (the flow variant ``frame_close``), with the parasitics of
+that level's sign-off run. In run S18, the release run of 1.2 (one
+uninterrupted ``make signoff`` of commit 28a9152 from a clean checkout with
 an empty home folder), that database is routed to zero violations and is
 clean in DRC, LVS and antennas, with setup, hold, slew and capacitance met
-at every corner in both modes, and sign-off gives ``SIGNOFF PASS``.
-Release 1.1 carries the views that ``make handoff`` wrote in S16
-(runs/S16_handoff_manifest.txt). Release 1.0's views came from run S8 in
+at every corner in both modes, and sign-off gives ``SIGNOFF PASS`` at both
+levels. S18's own hand-off took the flow's single-corner extraction, so the
+views of release 1.2 are those that ``make handoff`` of commit 754cd55 wrote
+from S18's database afterwards, with sign-off's extraction for each corner
+(runs/S18_handoff_manifest.txt). Release 1.1 carries the views that ``make
+handoff`` wrote in S16 (runs/S16_handoff_manifest.txt). Release 1.0's views came from run S8 in
 the same way. The outline,
 pins and pin order are those of the placed database. SRAM timing in the
 Liberty views and the port summary rests on the kit's typical-only SRAM

@@ -1,6 +1,149 @@
 Ullswater-PAE release notes
 ===========================
 
+Release 1.2
+-----------
+
+Release 1.2 is commit 28a9152 (28a9152a358a9b0724689f5f6a66dbd7f275576b). It adds one functional change to
+release 1.1 as a metal-only ECO: a lane descriptor that completes with
+``cpl_fail`` closes its lane's open SPI frame, so CS_n shows 1 from the cycle
+after its last vector until the next SHIFT (interface document, Vectors and
+Handshake waits). Release 1.1's RTL, testbench, constraints and flow scripts
+are unchanged, and ``make`` rebuilds 1.1's routed database exactly. The
+change is a scripted stage on that database (``flow/scripts/frame_close.tcl``),
+and the RTL, model and bench changes are the patch ``eco/frame_close.patch``,
+which ``make`` applies to a copy. The change has its own sign-off level,
+``signoff/ullswater_pae_frame_close.toml``, with the same locked limits and a
+``[frozen]`` table that starts from 1.1's final database.
+
+Run S18, the release run, is ``make signoff`` of that commit in one
+uninterrupted run from a clean checkout with an empty home folder, with
+``--record``. It built release 1.1's database again and then the change, and
+gave ``SIGNOFF PASS`` (28 passed) at the base level and ``SIGNOFF PASS`` (29 passed) at the frame close
+level, in 118 minutes. The base database has the same checksum as S16's. On each level's database
+every project check passed (scan shift 9 of 9, four-state 12 of 12, Gray
+buses 16 of 16, port timing 10 of 10, known-risk figures 3 of 3, floorplan
+69 of 69) but one item of the clock report (21 of 22), the skew over flops
+and SRAM clock pins, which is open in ``tb/pending``, and ``make signoff``
+ended with exit status 0. Its hand-off views took the parasitics of the
+flow's own single-corner extraction, because the hand-off looked only at the
+base level's sign-off folder. That was fixed after the run (commit 754cd55),
+and ``make handoff`` of the fixed commit on S18's database rebuilt the views
+from the frame close level's extraction (runs/S18_handoff_manifest.txt). The run record is "Frame close: the
+metal-only change of release 1.2".
+
+What changed against 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Function. Each expander's ``frame_open`` register clears in the cycle in
+  which ``fail`` is set. A WAIT that ends ready, a lane with no frame open,
+  and PARALLEL, I2C and JTAG lanes behave as before. A SHIFT right behind the
+  failed descriptor still shows no cycle of CS_n high, as after a SHIFT with
+  ``end``.
+* Layout. Four spare ``mux2_2`` cells, one beside each expander, sit ahead of
+  the ``frame_open`` registers' functional D pins. No cell is added, moved,
+  removed or resized (sign-off's ``cells_added``, ``cells_removed``,
+  ``cells_resized`` and ``cells_moved`` are 0). The 16 nets of the change
+  were routed on met1 to met3, and the router moved 18 other nets on met1 to
+  met3 beside them (``nets_rerouted`` 35). The masks that change are
+  li1, mcon, met1, via, met2, via2 and met3. met4, via4 and met5, the base
+  layers, fill, pins, outline and clock tree are unchanged (sign-off's
+  ``frozen`` check).
+* Verification. The bench's twelfth run, ``frame_close``, and a model that
+  keeps both idle sets where a WAIT's outcome is decided at run time.
+  Release 1.1's RTL fails the new run. Mutants and coverage on the patched
+  RTL are at least 1.1's (doc/verification.rst, Release 1.2: frame close).
+* Clock skew. The specification now states which sinks the 0.6 ns
+  ``clk_core`` skew target covers (the flops and the SRAM clock pins), and
+  the clock report measures them. Release 1.1's tree, which 1.2 keeps,
+  misses it at 0.622 ns (see Known limits).
+* README. Cut to the design, the picture, the status, the targets, what is
+  open and the commands, with the history moved here and to the run records.
+
+Sign-off figures of 1.2
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure (sign-off unless named)
+     - 1.1, S16
+     - 1.2 base level, S18
+     - 1.2 frame close, S18
+   * - Setup at ss, func / shift (ns)
+     - +0.267 / +21.850
+     - +0.267 / +21.850
+     - +0.267 / +21.850
+   * - Hold at ss, func / shift (ns)
+     - +0.255 / +0.261
+     - +0.255 / +0.261
+     - +0.253 / +0.261
+   * - Hold at ff, func / shift (ns)
+     - +0.056 / +0.054
+     - +0.056 / +0.054
+     - +0.056 / +0.054
+   * - Cells added, removed, resized, moved
+     - n/a
+     - n/a
+     - 0, 0, 0, 0
+   * - Nets routed (``nets_rerouted``)
+     - n/a
+     - n/a
+     - 35 (16 of the change, 18 moved, by the stage's own count)
+   * - Wire length (um), vias
+     - 1,771,940, 262,184
+     - 1,771,940, 262,184
+     - 1,772,304, 262,206
+   * - Synthesized cells, placed cells
+     - 28,687, 32,924
+     - 28,687, 32,924
+     - 28,749, 32,924
+   * - Lines, branches covered
+     - 99.56%, 96.52%
+     - 99.56%, 96.52%
+     - 99.56%, 96.86%
+   * - Mutants caught, all / control
+     - 28 of 30 / 18 of 20
+     - 28 of 30 / 18 of 20
+     - 28 of 30 / 18 of 20
+   * - Power at tt (mW)
+     - 84.66
+     - 84.66
+     - 84.66
+   * - IR drop, worst rail
+     - 0.32%
+     - 0.32%
+     - 0.32%
+   * - clk_core skew, flops and SRAM pins (clock report)
+     - 0.622 ns
+     - 0.622 ns
+     - 0.622 ns
+   * - ``clock_skew_ns`` (no bar)
+     - 0.615 ns
+     - 0.615 ns
+     - 0.615 ns
+
+Sign-off's ``nets_rerouted`` counts 35 where the stage's comparison of every
+wire finds 34 (16 and 18); how sign-off counts was not read.
+
+Known limits of 1.2
+~~~~~~~~~~~~~~~~~~~
+
+* The frozen target that only the change's nets be routed is not met: the
+  router moved 18 other nets (13 signal nets and 5 clock nets, all on met1
+  to met3) to reach the spare pins. Holding every other net as special
+  wiring left violations that the router could not clear and crashed it
+  (trials F2 and F3). A scratch session from the DEF with the routed nets
+  spliced back into the database is the next attempt.
+* The ``clk_core`` skew over flops and SRAM clock pins is 0.622 ns against
+  0.6 ns, listed in ``tb/pending``; the fix changes the base tree.
+* A test program that needs CS_n high between a failed transfer and the
+  next SHIFT must put a HOLD between them.
+* The limits of 1.1 below that a metal-only change cannot touch stay: 193
+  diodes on nets that need none, the Gray-bus spread of 1.255 ns from
+  shift-mode hold padding, and the port window's 0.03 ns at each end.
+
 Release 1.1
 -----------
 

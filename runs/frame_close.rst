@@ -218,3 +218,41 @@ pins (0.622 ns) open in ``tb/pending``.
    * - clock_skew_ns
      - 0.615
      - 0.615
+
+Whole runs (S17, S18)
+---------------------
+
+S17 is ``make signoff`` of commit 5cb9497 from a clean checkout with an
+empty home folder, before the model and bench patch was in. It rebuilt
+release 1.1's routed database with the same checksum as S16's
+(2cafc56f...), made the change with the same report as F4, and gave
+``SIGNOFF PASS`` at the base level and ``SIGNOFF FAIL`` at the frame close
+level on the bench, coverage, mutants and gate simulation alone, whose
+cases still came from release 1.1's model. It took 124 minutes beside S18.
+Its hand-off of the change took the flow's single-corner extraction,
+because the hand-off script looked only at the base level's sign-off
+folder; commit 754cd55 fixed that after S18 had started.
+
+S18, the release run of 1.2, is ``make signoff`` of commit 28a9152 in one
+uninterrupted run from a clean checkout with an empty home folder, with
+``--record``, 118 minutes::
+
+    SIGNOFF PASS ullswater_pae: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS ullswater_pae-frame_close: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+    make frame-close-signoff: exit status 0
+    make signoff: exit status 0
+
+The base database again has S16's checksum, and the change's database equals
+S17's (6ddad4f4...). The bench passed all twelve runs on the patched RTL and
+in gate simulation of the synthesized and final netlists, and ``equiv``
+proved the final netlist against the patched RTL's synthesis. On each
+level's database the project's checks gave scan shift 9 of 9, four-state 12
+of 12, Gray buses 16 of 16, port timing 10 of 10, risk figures 3 of 3 and
+floorplan 69 of 69, and the clock report 21 of 22, its one failure being the
+skew over flops and SRAM clock pins (0.622 ns), which ``tb/pending`` lists.
+The risk reports of the change (runs/S18_risks_*.txt) differ from S16's by
+at most a few picoseconds on paths beside the moved nets. The hand-off
+views were then rebuilt by ``make handoff`` of commit 754cd55 on S18's
+database, with the frame close level's extraction for each corner
+(runs/S18_handoff_manifest.txt). Not run on S18: ``signoff run --release``
+and the antenna survey.

@@ -465,6 +465,18 @@ stage reached.
      - 0
      - 0 (ECO, incremental)
      - 32,924 placed cells, 357,913 um2, 504 diodes
+   * - S18
+     - clean checkout of commit 28a9152 (release 1.2), empty home folder,
+       the release run of 1.2
+     - the whole of ``make signoff`` in one uninterrupted run, ``--record``,
+       ``SIGNOFF PASS`` at both levels, every project check passed but the
+       listed clock skew, 118 minutes
+     - +0.267
+     - 0.00
+     - +0.054
+     - 0
+     - 0 (ECO, incremental)
+     - 32,924 placed cells, 357,913 um2, 504 diodes
 
 CI1 is the continuous-integration script run on a clean clone of commit
 46c0b0b with an empty home folder: lock, design, bench and mutants in 213 s
@@ -532,8 +544,8 @@ hold figures are the round's own extraction, not sign-off's. The WNS,
 TNS and hold figures of S6 to S9 and H3 are sign-off's. S16 is the release
 run of 1.1, and S11 to S15 the whole runs before and beside it, recorded in
 "Area and margin recovery for release 1.1", section "Release runs (S11 to
-S16)"; their WNS, TNS and hold figures are sign-off's. F1 to F4, T1 and S17 are recorded in "Frame close: the metal-only
-change of release 1.2"; S17 built the change before its model and bench
+S16)"; their WNS, TNS and hold figures are sign-off's. F1 to F4, T1, S17 and S18 are recorded in "Frame close: the metal-only
+change of release 1.2"; S18 is the release run of 1.2; S17 built the change before its model and bench
 patch was in, and its base level repeated S16 (the same final database
 checksum).
 

@@ -12,70 +12,79 @@ is one flat level, `ullswater_pae`, written in SystemVerilog and taken
 through OpenROAD-flow-scripts on sky130hd at 83.3 MHz (12.0 ns) with six
 SRAM macros.
 
-![Routed layout of run S16](runs/routed.png)
+![Routed layout of release 1.2, run S18](runs/frame_close_routed.png)
 
-Run S16's routed database, drawn by `make picture`, with cells coloured by
-unit: scheduler purple, ingress cyan, expanders blue, lane queues brown,
-deskew red, capture green and merger orange. SRAM data pins are red,
-control pins blue and soft blockages hatched.
+Release 1.2's routed database (run S18), drawn by `make picture
+PICTURE_SPARES=1`, with cells coloured by unit: scheduler purple, ingress
+cyan, expanders blue, lane queues brown, deskew red, capture green and
+merger orange. The four spare cells that the frame close change uses are
+magenta. SRAM data pins are red, control pins blue and soft blockages
+hatched. Release 1.1's picture is [runs/routed.png](runs/routed.png).
 
 ## Status
 
 | Release | Commit | Sign-off level | Run | Result |
 |---|---|---|---|---|
-| 1.1 | b41bab1 | `ullswater_pae` | S16 | `SIGNOFF PASS`, every project check passed |
+| 1.2 | 28a9152 | `ullswater_pae` (release 1.1's database, rebuilt) | S18 | `SIGNOFF PASS`, 28 passed |
+| 1.2 | 28a9152 | `ullswater_pae-frame_close` (the metal-only change) | S18 | `SIGNOFF PASS`, 29 passed |
+| 1.1 | b41bab1 | `ullswater_pae` | S16 | `SIGNOFF PASS`, 28 passed |
 
-S16 is one uninterrupted `make signoff` of the commit from a clean
-checkout, with nothing in `tb/pending`. Only `SIGNOFF PASS` from the
-`signoff` command counts as signed off. Earlier releases are in the
-[release notes](doc/release_notes.rst), and every run is in the
-[run table](runs/runs.rst).
+Release 1.2 adds one change to 1.1 as a metal-only ECO: a descriptor that
+completes with `cpl_fail` closes its lane's open SPI frame. S18 is one
+uninterrupted `make signoff` of commit 28a9152 from a clean checkout with
+an empty home folder (118 minutes). It rebuilt 1.1's routed database, with
+the same checksum as S16's, made the change on it, signed off both levels
+and ran every project check on both databases. Every check passed except
+the clock report's skew over flops and SRAM clock pins, which is open in
+`tb/pending` (below). Only `SIGNOFF PASS` from the `signoff` command counts
+as signed off. The [release notes](doc/release_notes.rst) give each
+release's changes and figures, and the [run table](runs/runs.rst) every run.
 
 ## Targets
 
-| Target | Specification | Release 1.1, S16 of b41bab1 |
+Figures of the frame close level in S18 (commit 28a9152); where release 1.1
+differs, its S16 figure (commit b41bab1) follows.
+
+| Target | Specification | Release 1.2, S18 |
 |---|---|---|
 | Vector fill, sustained workload | 1000 per mille | 1000 |
 | Queue head to vector port, worst bench run | at most 9 cycles | 5, or 6 with a dependency |
 | Ready to resume, worst bench run | at most 7 cycles | 6 |
-| Issue decision | one cycle | one cycle from registered inputs, by design |
 | Setup at ss, func and shift | 0 | +0.267 ns, +21.85 ns |
 | Hold at ff, func and shift | 0 | +0.056 ns, +0.054 ns |
-| Port budgets at ss and ff | as specified | all met, worst setup 2.545 ns, worst hold 0.056 ns (descriptor inputs) |
-| Outline, starting utilization | 1.5:1, at most 4,190,000 um2, 46% | die 2481.7 x 1661.9 um (4,124,387 um2), core 2461.5 x 1640.2 um, 46.05% |
-| Cells | about 29,000 synthesized | 28,687 synthesized, 32,924 routed |
-| Mutants caught, coverage | 26 of 30 and 14 of 20, 90% | 28 of 30 and 18 of 20, 99.6% of lines, 96.5% of branches |
+| Port budgets at ss and ff | as specified | all met, worst setup 2.545 ns, worst hold 0.056 ns |
+| Outline, starting utilization | 1.5:1, at most 4,190,000 um2, 46% | die 2481.7 x 1661.9 um (4,124,387 um2), 46.05% |
+| Cells | about 29,000 synthesized | 28,749 synthesized (1.1: 28,687), 32,924 placed |
+| Metal-only change | no cell added, moved, removed or resized | 0, 0, 0, 0; 35 nets routed, 18 of them not of the change |
+| Mutants caught, coverage | 26 of 30 and 14 of 20, 90% | 28 of 30 and 18 of 20, 99.6% of lines, 96.9% of branches (1.1: 96.5%) |
 | Gray buses, delay and spread | under 10 ns, 2.0 ns | at most 2.212 ns, 1.255 ns |
 | clk_core insertion at port registers | 3.0 to 3.4 ns | 3.032 to 3.369 ns |
-| clk_core skew | 0.6 ns | 0.548 ns over the 5,111 flip-flops (clock report on S16); sign-off's clock_skew_ns reads 0.615 ns, which covers sinks that the clock report leaves out; being settled |
-| Lane clocks, insertion and skew | under 3.0 ns, 0.5 ns | 1.354 to 1.477 ns, at most 0.030 ns |
+| clk_core skew, flops and SRAM clock pins | 0.6 ns | **0.622 ns, missed** (0.548 ns over the flops alone) |
+| Lane clocks, insertion and skew | under 3.0 ns, 0.5 ns | 1.354 to 1.480 ns, at most 0.030 ns |
 | Scan shift hold, ss and ff | 0 | +0.261 ns, +0.054 ns |
-| Static IR drop | 3% per rail | 0.32% on VSS, 0.31% on VDD |
+| Static IR drop | 3% per rail | 0.32% |
 | Power, workload at tt | none | 84.66 mW, 36.50 mW of it in the SRAMs |
-| Overflow, router violations | none | 0, and 0 after each ECO round |
-| DRC, LVS, antennas | clean | clean, with 504 diodes |
-| Slew and capacitance | the kit's, 1.5 ns at SRAM pins | met, worst slew 1.028 ns at ss |
+| DRC, LVS, antennas, router violations | clean | clean, 504 diodes |
+| Slew and capacitance | the kit's, 1.5 ns at SRAM pins | met |
 
 The bench rows come from the testbench, the clock, Gray-bus and port rows
 from the project's own scripts on sign-off's parasitics, and the rest from
 sign-off. SRAM timing and power rest on the kit's typical-only views, so
 every figure that involves an SRAM is an estimate. Power and IR drop count
-each SRAM at its Liberty power plus 4 mW (Ullswater-PAE specification,
-Power).
+each SRAM at its Liberty power plus 4 mW (specification, Power).
 
 ## Open
 
-These weaknesses remain, with their causes in the run record
-[Area and margin recovery for release 1.1](runs/recovery.rst), section
-"Not done":
-
-- 193 of the 504 diodes sit on nets that keep the antenna rules without
-  them.
+- The clk_core skew over the flops and SRAM clock pins is 0.622 ns against
+  0.6 ns (specification, Clock insertion). The lane 2 queue SRAM's clock
+  pin sits behind five delay buffers; the fix changes the base tree.
+- The frame close change moved 18 nets beside it; holding them failed
+  (run record "Frame close", trials F2 and F3).
+- A SHIFT right behind a failed descriptor shows no cycle of CS_n high.
+- 193 of the 504 diodes sit on nets that need none.
 - Hold padding from the shift-mode repair raises the Gray-bus spread to
   1.255 ns.
 - The clk_core port window is met with about 0.03 ns at each end.
-- Hold at ff rests on the hold round after routing.
-- clk_core skew: 0.548 ns over the 5,111 flip-flops (clock report on S16); sign-off's clock_skew_ns reads 0.615 ns, which covers sinks that the clock report leaves out; being settled.
 - Long nets get no layer assignment of their own.
 
 ## Use
@@ -93,7 +102,8 @@ and `sky130_sram_macros`. `make model` also needs the Debian package
 | `make bench`, `make function` | the bench on the RTL, then with mutants |
 | `make synth`, `floorplan`, `place`, `gds` | the flow up to that stage |
 | `make early` | `signoff run --early` on the placed database |
-| `make signoff` | the whole flow, `signoff run`, the project's checks and the hand-off |
+| `make signoff` | both levels: the whole flow, the frame close change, `signoff run`, the project's checks and the hand-off |
+| `make frame-close`, `make frame-close-bench` | the change on the routed database, and the patched bench |
 | `make signoff PAE_FLOW=1.0` | the same with release 1.0's flow |
 | `make signoff ECO_ACCESS_RESTART=0` | the same with a whole reroute in each ECO round, as in run S11 |
 | `make eco` | the ECO rounds named in `ECO_ROUNDS` |
