@@ -354,7 +354,7 @@ an empty home folder), that database is routed to zero violations and is
 clean in DRC, LVS and antennas, with setup, hold, slew and capacitance met
 at every corner in both modes, and sign-off gives ``SIGNOFF PASS`` at both
 levels. S18's own hand-off took the flow's single-corner extraction, so the
-views of release 1.2 are those that ``make handoff`` of commit 754cd55 wrote
+views of release 1.2 are those that ``make handoff`` wrote with the fix (commit 754cd55, run from a checkout of f8d6db9)
 from S18's database afterwards, with sign-off's extraction for each corner
 (runs/S18_handoff_manifest.txt). Release 1.1 carries the views that ``make
 handoff`` wrote in S16 (runs/S16_handoff_manifest.txt). Release 1.0's views came from run S8 in

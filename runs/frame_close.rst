@@ -252,7 +252,7 @@ floorplan 69 of 69, and the clock report 21 of 22, its one failure being the
 skew over flops and SRAM clock pins (0.622 ns), which ``tb/pending`` lists.
 The risk reports of the change (runs/S18_risks_*.txt) differ from S16's by
 at most a few picoseconds on paths beside the moved nets. The hand-off
-views were then rebuilt by ``make handoff`` of commit 754cd55 on S18's
+views were then rebuilt by ``make handoff`` with the fix (commit 754cd55, from a checkout of f8d6db9) on S18's
 database, with the frame close level's extraction for each corner
 (runs/S18_handoff_manifest.txt). Not run on S18: ``signoff run --release``
 and the antenna survey.
