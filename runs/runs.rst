@@ -509,7 +509,8 @@ dab81aa, a side-branch commit with the records of E1 to E4, H5 and H6 and
 the restart's flow settings: 14 of 14 passed in 10 minutes. CI16 ran it on
 commit bc421f9, release 1.1's records: 14 of 14 passed in 6 minutes. CI17 ran it on
 commit 28a9152, with the frame close change's patched copy and its bench
-added: 17 of 17 passed in 7 minutes (its bench 14 s).
+added: 17 of 17 passed in 7 minutes (its bench 14 s). CI18 ran it on
+commit 1c27eec, release 1.2's records: 17 of 17 passed.
 
 The RTL was frozen at commit efdce62, the RTL of every run from P3 on. The
 reports of S1 call for no RTL change: the setup misses and the clock skew

@@ -104,8 +104,8 @@ and `sky130_sram_macros`. `make model` also needs the Debian package
 | `make early` | `signoff run --early` on the placed database |
 | `make signoff` | both levels: the whole flow, the frame close change, `signoff run`, the project's checks and the hand-off |
 | `make frame-close`, `make frame-close-bench` | the change on the routed database, and the patched bench |
-| `make signoff PAE_FLOW=1.0` | the same with release 1.0's flow |
-| `make signoff ECO_ACCESS_RESTART=0` | the same with a whole reroute in each ECO round, as in run S11 |
+| `make eco PAE_FLOW=1.0` | release 1.0's routed database, by its flow |
+| `make eco ECO_ACCESS_RESTART=0` | release 1.1's database with a whole reroute in each ECO round, as in run S11 |
 | `make eco` | the ECO rounds named in `ECO_ROUNDS` |
 | `make handoff` | the hand-off views, in `build/handoff` |
 | `make checks`, `make check-floorplan` | the project's own checks, and the floorplan and scan targets |
