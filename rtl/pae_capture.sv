@@ -40,10 +40,10 @@ module pae_capture (
         .clk_out (lane_clk)
     );
 
-    // The port reset and the restart hold each get a synchronizer. The hold flop powers up at random, and a reset
-    // formed from it may be low from the start, which a simulated flop never takes as an asserting edge. The port
-    // reset alone still clears the lane side then, even with the lane clock stopped. In scan test the hold flop is on
-    // a chain, so only the port reset passes.
+    // The port reset and the restart hold each get a synchronizer, and their outputs form one reset of the lane side.
+    // The hold flop powers up at random, so that reset may be low from the start and never fall. In silicon the level
+    // holds the lane side cleared; a simulated flop sees no asserting edge then and clears only on a lane clock edge
+    // while the reset is held. In scan test the hold flop is on a chain, so only the port reset passes.
     assign hold_request_n = test_mode ? capture_reset_n : (capture_reset_n && !sample_clear);
 
     pae_reset_sync u_reset_sync (

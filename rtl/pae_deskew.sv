@@ -14,6 +14,8 @@ module pae_deskew (
     input  logic        flush_done,
     input  logic        wait_parity,
     output logic [1:0]  capture_state,
+    output logic        lane_run,
+    output logic        flush_near,
     output logic        ready,
     output logic        ready_parity,
     output logic        capture_reset_n,
@@ -105,6 +107,21 @@ module pae_deskew (
     end
 
     assign capture_state = state;
+
+    // The scheduler issues into the lane only when it runs in the next cycle, so that no descriptor is issued into a
+    // restart, including one decided in the cycle in which the restart begins.
+    assign lane_run = (state_next == STATE_RUN);
+
+    // A select waits while the lane flushes or may start its flush before the new set reaches the expander (four
+    // cycles after the select leaves the ingress), so that every flush runs under one set. This also covers a flush
+    // bus cycle that a new restart lets finish.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            flush_near <= 1'b1;
+        end else begin
+            flush_near <= (state == STATE_FLUSH) || ((state == STATE_HOLD) && (!stopped || (hold_count >= 4'd12)));
+        end
+    end
     assign sample_clear = !capture_enable;
 
     // The capture half takes the port reset here and the restart hold from sample_clear, each through its own
@@ -128,8 +145,9 @@ module pae_deskew (
     assign head_pin = head[4:1];
     assign head_expected = head[0];
 
-    // A new WAIT voids the polls still in flight, so that no earlier WAIT's poll can end it. The strobe that reaches
-    // the records in the same edge still belongs to the descriptor before the new WAIT.
+    // A new WAIT voids the polls still in flight, so that no earlier WAIT's poll can end it: the flags clear at the
+    // end of the cycle in which the WAIT is loaded, and a release in that cycle raises no ready. The strobe that
+    // reaches the records in the same edge still belongs to the descriptor before the new WAIT.
     assign wait_loaded = (wait_parity != parity_seen);
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -180,7 +198,8 @@ module pae_deskew (
             ready <= 1'b0;
             ready_parity <= 1'b0;
         end else begin
-            ready <= release_now && head_poll && (sampled_level == head_expected) && (state_next != STATE_HOLD);
+            ready <= release_now && head_poll && !wait_loaded && (sampled_level == head_expected)
+                     && (state_next != STATE_HOLD);
             if (release_now) begin
                 ready_parity <= head_parity;
             end

@@ -270,8 +270,8 @@ module pae_expander (
     // A vector announced as the last one is emitted even if a restart begins in its cycle.
     assign advance = running || last_due;
 
-    // A one-cycle descriptor runs in its first cycle even during a restart. It shows idle vectors either way, and
-    // the scheduler may issue the next descriptor in that cycle without knowing about the restart.
+    // The scheduler issues nothing into a lane whose restart has begun, so a descriptor's first cycle is a running
+    // one, and a one-cycle descriptor runs in it.
     always_comb begin
         unique case (kind)
             KIND_SHIFT: last_now = shift_cycle && last_phase && (bits_left == 4'd0);

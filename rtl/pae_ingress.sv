@@ -4,7 +4,7 @@
 // number, its dependency is classified against the lane counts, and the entries it needs (its dependency and one per
 // ordering rule) go to the entry stage, which makes one per cycle. The word waits in its lane's write register until
 // its last entry is made and the queue takes it. Timing-set and ordering-rule beats wait in B until every lane has
-// drained, with desc_ready low behind them.
+// drained, with desc_ready low behind them, and a select also waits until no lane's restart flush is in progress.
 module pae_ingress (
     input  logic             clk,
     input  logic             rst_n,
@@ -44,7 +44,10 @@ module pae_ingress (
     output logic [7:0]       tset_write_index,
     output logic [31:0]      tset_write_data,
     output logic             tset_select,
-    output logic [7:0]       tset_select_index
+    output logic [7:0]       tset_select_index,
+
+    // lanes whose restart flush is in progress or near
+    input  logic [3:0]       flush_near
 );
 
     localparam logic [31:0] VOID_WORD = 32'hD000_0000;
@@ -283,7 +286,7 @@ module pae_ingress (
         end else if (lane_beat) begin
             advance = ~write_valid[beat_lane][1] & (~may_need | entry_free_next);
         end else if (drain_beat) begin
-            advance = drained;
+            advance = drained & ~(select_beat & (|flush_near));
         end else begin
             advance = 1'b1;
         end

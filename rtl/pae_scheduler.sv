@@ -3,7 +3,8 @@
 // or completed count, and counts the distance down as the lane issues or completes. The ingress makes entries, and an
 // entry is freed when its target completes. Every cycle, from registered inputs only, a lane's head descriptor issues
 // into a per-lane register (g_lane[N]) beside its expander when the expander's current descriptor ends in the next
-// cycle (or it has none) and, if the head carries the waits flag, no entry names it.
+// cycle (or it has none), the lane is not in a capture restart and, if the head carries the waits flag, no entry
+// names it.
 module pae_scheduler #(
     parameter int SCOREBOARD_DEPTH = 48
 ) (
@@ -26,6 +27,7 @@ module pae_scheduler #(
     input  logic [3:0]       complete,
 
     // deskew
+    input  logic [3:0]       lane_run,
     input  logic [3:0]       ready,
     input  logic [3:0]       ready_parity,
 
@@ -105,12 +107,15 @@ module pae_scheduler #(
     // While issue is 1 the expander's flags still describe the descriptor being replaced, so the issued word's
     // own length stands in for last_next, and a ready in that cycle belongs to the old WAIT and is dropped.
     // The expander announces no one-cycle descriptor, so the cycle in which one runs also counts as its last.
+    // Nothing issues into a lane whose restart has begun or begins in the next cycle (lane_run 0): the descriptor then
+    // waits in the queue until the restart ends, and a ready taken meanwhile still ends its WAIT.
     always_comb begin
         for (int lane = 0; lane < 4; lane++) begin
             slot_free[lane] = issue[lane] ? issue_one_cycle[lane] : (last_next[lane] | idle[lane] | one_cycle_running[lane]);
             take_ready[lane] = ready_held[lane] & in_wait[lane] & (ready_parity_held[lane] == wait_parity[lane])
                              & ~issue[lane] & ~wait_done[lane] & ~ready_taken[lane];
-            issue_now[lane] = head_valid[lane] & ~(head_word[lane][29] & blocked[lane]) & (slot_free[lane] | take_ready[lane]);
+            issue_now[lane] = head_valid[lane] & lane_run[lane] & ~(head_word[lane][29] & blocked[lane])
+                            & (slot_free[lane] | take_ready[lane]);
         end
     end
 

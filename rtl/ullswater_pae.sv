@@ -110,6 +110,8 @@ module ullswater_pae #(
     logic [3:0][15:0] wait_limit;
 
     logic [3:0][31:0] lane_vector;
+    logic [3:0]       lane_run;
+    logic [3:0]       flush_near;
 
     // Shared units
     pae_ingress u_ingress (
@@ -139,7 +141,8 @@ module ullswater_pae #(
         .tset_write_index  (tset_write_index),
         .tset_write_data   (tset_write_data),
         .tset_select       (tset_select),
-        .tset_select_index (tset_select_index)
+        .tset_select_index (tset_select_index),
+        .flush_near        (flush_near)
     );
 
     pae_config u_config (
@@ -184,6 +187,7 @@ module ullswater_pae #(
         .in_wait           (in_wait),
         .wait_parity       (wait_parity),
         .complete          (complete),
+        .lane_run          (lane_run),
         .ready             (ready),
         .ready_parity      (ready_parity),
         .entry_write       (entry_write),
@@ -280,6 +284,8 @@ module ullswater_pae #(
             .stopped         (stopped),
             .flush_done      (flush_done),
             .capture_state   (capture_state),
+            .lane_run        (lane_run[lane]),
+            .flush_near      (flush_near[lane]),
             .ready           (ready[lane]),
             .ready_parity    (ready_parity[lane]),
             .capture_reset_n (capture_reset_n),
