@@ -250,6 +250,94 @@ set core_mean [mean $core_values]
 utl::info FLW 825 [format "All core registers %.3f to %.3f ns after the early branches" \
     [tcl::mathfunc::min {*}$core_values] [tcl::mathfunc::max {*}$core_values]]
 
+# Late SRAM clocks
+# The tree builder delays the SRAMs' branch to its own estimate, and after routing the lane 2 queue SRAM's clk0
+# arrived 0.073 ns after the latest register at ss (run S16), past the 0.6 ns skew over flops and SRAM clock pins.
+# Where an SRAM clock pin arrives later than the margin before the latest register, the delay buffer nearest the
+# pin on its branch is bypassed, one a round, unless a pin behind it would then come before the earliest register.
+set sram_margin 0.15
+set sram_pins {}
+foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "is_memory==1"] -filter "is_clock==1"] {
+    if {"clk_core" in [lmap clock [get_property $pin clocks] {get_name $clock}]} {
+        lappend sram_pins $pin
+    }
+}
+proc sram_lowest {pins} {
+    sta::worst_slack_cmd max
+    set values {}
+    foreach pin $pins {
+        set value [pin_latency $pin clk_core]
+        if {$value ne ""} {
+            lappend values $value
+        }
+    }
+    return [tcl::mathfunc::min {*}$values]
+}
+for {set round 0} {$round < 8} {incr round} {
+    set flop_values [latencies $core_pins clk_core]
+    set latest [tcl::mathfunc::max {*}$flop_values]
+    set earliest [tcl::mathfunc::min {*}$flop_values]
+    set bypassed 0
+    foreach pin $sram_pins {
+        set latency [pin_latency $pin clk_core]
+        if {$latency eq "" || $latency <= $latest - $sram_margin} continue
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        set buffer ""
+        for {set level 0} {$level < 12} {incr level} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} break
+            set inst [$driver getInst]
+            if {[string match delaybuf_* [$inst getName]]} {
+                set buffer $inst
+                break
+            }
+            set input [$inst findITerm A]
+            if {$input eq "NULL"} break
+            set net [$input getNet]
+        }
+        if {$buffer eq ""} {
+            utl::warn FLW 851 [format "%s at %.3f ns has no delay buffer on its branch" [get_full_name $pin] $latency]
+            continue
+        }
+        set before [sram_lowest $sram_pins]
+        set input_net [[$buffer findITerm A] getNet]
+        set output_net [[$buffer findITerm X] getNet]
+        set loads {}
+        foreach iterm [$output_net getITerms] {
+            if {[$iterm getInst] ne $buffer} {
+                lappend loads $iterm
+            }
+        }
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $input_net
+        }
+        estimate_parasitics -placement
+        set lowest [sram_lowest $sram_pins]
+        if {$lowest < $earliest && $lowest < $before} {
+            foreach iterm $loads {
+                $iterm disconnect
+                $iterm connect $output_net
+            }
+            estimate_parasitics -placement
+            utl::info FLW 852 [format "%s at %.3f ns: bypassing %s would bring an SRAM clock pin to %.3f ns" \
+                [get_full_name $pin] $latency [$buffer getName] $lowest]
+            continue
+        }
+        set name [$buffer getName]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output_net
+        utl::info FLW 850 [format "%s at %.3f ns, latest register %.3f ns: bypassed %s" \
+            [get_full_name $pin] $latency $latest $name]
+        incr bypassed
+        break
+    }
+    if {!$bypassed} break
+}
+set sram_values [lmap pin $sram_pins {pin_latency $pin clk_core}]
+utl::info FLW 853 [format "SRAM clock pins %s ns, registers %.3f to %.3f ns" [join [lmap value $sram_values {format %.3f $value}] " "] \
+    [tcl::mathfunc::min {*}[latencies $core_pins clk_core]] [tcl::mathfunc::max {*}[latencies $core_pins clk_core]]]
+
 # Test branch to the lane muxes
 # In test mode every lane register takes clk_core through its mux and the lane tree. The branch starts at the
 # root, crosses the capture strip in hops of up to 600 um, and ends in delay cells at the mux, as many as keep
