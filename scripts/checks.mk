@@ -31,7 +31,9 @@ port-timing:
 risk-report:
 	$(CHECK_ENV) $(CHECK_OPENROAD) scripts/risk_report.tcl
 
-# Each check on its deliberate bad input must fail, and with the item that the input breaks.
+# Each check on its deliberate bad input must fail, and with the item that the input breaks. The inputs are judged
+# with an empty open-item list, but for two runs of the clock report that show that a row covers only its own item
+# and only up to its figure.
 # The clock report can show its fault only on a database with a clock tree.
 check-faults:
 	@mkdir -p build/checks/faults; \
@@ -42,7 +44,8 @@ check-faults:
 	    expected=$$2; \
 	    shift 2; \
 	    output=build/checks/faults/$$case.out; \
-	    if $(CHECK_ENV) PAE_CHECK_EDIT=tests/cases/$$case.tcl "$$@" > $$output 2>&1; then \
+	    if $(CHECK_ENV) PAE_CHECK_EDIT=tests/cases/$$case.tcl PAE_CHECK_PENDING=$${pending:-tests/cases/clock_pending_none} \
+	        "$$@" > $$output 2>&1; then \
 	        echo "FAIL  $$case: the check passed, see $$output"; \
 	        failed=$$((failed + 1)); \
 	    elif grep -q "$$expected" $$output; then \
@@ -58,6 +61,13 @@ check-faults:
 	fault gray_bit_detour '^FAIL  lane 2 write pointer, ss_100C_1v60 .*spread over' $(CHECK_OPENROAD) scripts/gray_report.tcl; \
 	fault clock_late_capture_register '^FAIL  rclk1, capture registers ' $(CHECK_OPENROAD) scripts/clock_report.tcl; \
 	fault clock_late_sram_clock '^FAIL  clk_core, flops and SRAM clock pins .* to u_tset.u_sram_low.u_macro/clk0 ' $(CHECK_OPENROAD) scripts/clock_report.tcl; \
+	pending=tests/cases/clock_pending_skew; \
+	fault clock_late_sram_and_capture '^FAIL  rclk1, capture registers ' $(CHECK_OPENROAD) scripts/clock_report.tcl; \
+	grep -q '^OPEN  clk_core, flops and SRAM clock pins' build/checks/faults/clock_late_sram_and_capture.out || \
+	    { echo "FAIL  clock_late_sram_and_capture: the listed skew item is not OPEN"; failed=$$((failed + 1)); }; \
+	pending=tests/cases/clock_pending_skew_tight; \
+	fault clock_late_sram_listed '^FAIL  clk_core, flops and SRAM clock pins .* past the figure listed' $(CHECK_OPENROAD) scripts/clock_report.tcl; \
+	pending=; \
 	fault port_slow_vector_bit '^FAIL  vector outputs ' $(CHECK_OPENROAD) scripts/port_timing.tcl; \
 	fault risk_tset_read_cut '^MISSING  timing-set read: u_tset.u_sram_low.u_macro/dout0.7. reaches no register' env PAE_RISK_CORNERS=ss_100C_1v60 $(CHECK_OPENROAD) scripts/risk_report.tcl; \
 	echo "check_faults: $$passed passed, $$failed failed"; \

@@ -239,44 +239,83 @@ proc emit {stream args} {
 
 set passed 0
 set failed 0
+set failures {}
 
-proc judge {ok name detail} {
+# A failing item keeps its name and, where it has one, the figure that missed
+proc judge {ok name detail {figure ""}} {
     if {$ok} {
         puts [format "pass  %-40s %s" $name $detail]
         incr ::passed
     } else {
         puts [format "FAIL  %-40s %s" $name $detail]
         incr ::failed
+        lappend ::failures [list $name $figure]
     }
 }
 
-# A check whose name stands as a row of tb/pending is open, not failed, while something under it fails. A
-# deliberate bad input is judged without the list.
-proc pending_reason {name} {
-    if {[info exists ::env(PAE_CHECK_EDIT)] && $::env(PAE_CHECK_EDIT) ne ""} {
-        return ""
+# Open items
+# A row of tb/pending keyed CHECK/ITEM lists one item of one check, ITEM being the item's name in lower case with
+# every run of other characters as one underscore. The row's second field is the figure up to which the miss stands
+# open. The item then prints OPEN while it misses by no more than that; any other failure of the check, a miss past
+# the figure, a row on an item that passed and a row without an item all fail. PAE_CHECK_PENDING names another list,
+# which the deliberate bad inputs use.
+proc item_key {item} {
+    return [string trim [regsub -all {[^a-z0-9]+} [string tolower $item] _] _]
+}
+
+proc pending_rows {name} {
+    set list tb/pending
+    if {[info exists ::env(PAE_CHECK_PENDING)] && $::env(PAE_CHECK_PENDING) ne ""} {
+        set list $::env(PAE_CHECK_PENDING)
     }
-    set stream [open tb/pending]
-    set rows [split [read $stream] \n]
+    set stream [open $list]
+    set lines [split [read $stream] \n]
     close $stream
-    foreach row $rows {
-        if {[regexp {^(\S+)\s+(.*)$} $row -> key reason] && $key eq $name} {
-            return $reason
+    set rows {}
+    foreach line $lines {
+        if {![regexp {^(\S+)\s+(\S+)\s+(.*)$} $line -> key figure reason]} continue
+        if {$key eq $name || [string match $name/* $key]} {
+            dict set rows [string range $key [string length $name/] end] [list $figure $reason]
         }
     }
-    return ""
+    return $rows
 }
 
 proc finish {name} {
     puts "$name: $::passed passed, $::failed failed"
-    set reason [pending_reason $name]
-    if {$reason eq ""} {
-        exit [expr {$::failed > 0}]
+    set rows [pending_rows $name]
+    set unlisted 0
+    set open 0
+    foreach failure $::failures {
+        lassign $failure item figure
+        set key [item_key $item]
+        if {![dict exists $rows $key]} {
+            incr unlisted
+            continue
+        }
+        lassign [dict get $rows $key] limit reason
+        dict unset rows $key
+        if {$figure ne "" && [string is double -strict $limit] && $figure <= $limit} {
+            puts [format "OPEN  %-40s %s, listed in tb/pending up to %s: %s" $item $figure $limit $reason]
+            incr open
+        } else {
+            puts [format "FAIL  %-40s %s, past the figure listed in tb/pending (%s)" $item $figure $limit]
+            incr unlisted
+        }
     }
-    if {!$::failed} {
-        puts "FAIL  tb/pending lists $name, but nothing failed: remove the row"
+    dict for {key row} $rows {
+        if {$key eq ""} {
+            puts "FAIL  tb/pending row $name names no item: key it $name/ITEM"
+        } else {
+            puts "FAIL  tb/pending lists $name/$key, which did not fail: remove the row"
+        }
+        incr unlisted
+    }
+    if {$unlisted} {
         exit 1
     }
-    puts "$name: OPEN, listed in tb/pending: $reason"
+    if {$open} {
+        puts "$name: OPEN, $open listed in tb/pending"
+    }
     exit 0
 }

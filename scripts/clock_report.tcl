@@ -267,7 +267,8 @@ foreach session $sessions {
             if {$skew_limit eq ""} {
                 judge 1 $group [format "%s, spread %.3f ns (%s)" $figures $skew $role]
             } else {
-                judge [expr {$skew <= $skew_limit}] $group [format "%s, skew %.3f ns from %s to %s (target skew %s)" $figures $skew $earliest $latest $skew_limit]
+                judge [expr {$skew <= $skew_limit}] $group [format "%s, skew %.3f ns from %s to %s (target skew %s)" $figures $skew $earliest $latest $skew_limit] \
+                    [format %.3f $skew]
             }
             continue
         }
