@@ -194,7 +194,10 @@ the RTL and the reference model.
        capture half's reset when the restart flop started low, so the lane's
        pointers kept random values and pairing was wrong.
      - The capture half has a synchronizer for the port reset beside the one
-       for the restart hold.
+       for the restart hold. Their outputs form one level reset of the lane
+       side, which clears it in silicon. A simulation needs one lane clock
+       edge while that reset is held, because a reset that is low from time
+       zero never falls.
      - bench runs from random starts (seeds 1 to 60); gate-level simulation
    * - D4
      - A WAIT with a limit of 1 ends in its first cycle, which ``last_next``

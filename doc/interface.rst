@@ -43,7 +43,9 @@ Ports
    * - ``cpl_credit[3:0]``
      - out
      - clk_core
-     - One-cycle pulse on bit N for each lane N descriptor that completes.
+     - One-cycle pulse on bit N for each lane N descriptor that completes,
+       in the cycle before that descriptor's last vector is at the vector
+       port.
    * - ``cpl_fail[3:0]``
      - out
      - clk_core
@@ -139,7 +141,9 @@ Lane beat
 Sequence numbers are implicit. Each lane numbers the lane beats it accepts
 from 0 after reset, modulo 4096, and the sender keeps the same count. A
 dependency ``(dep_lane, dep_seq)`` is classified against that lane's counts
-at the moment the beat is taken by the ingress:
+in the cycle after its acceptance (later by the cycles that it waits in the
+ingress). A target whose ``cpl_credit`` pulse comes by the second cycle after
+the acceptance counts as completed.
 
 .. list-table::
    :header-rows: 1
@@ -165,7 +169,8 @@ names only descriptors among the last 2048 of a lane, so this is exact.
 A dependency may name the descriptor's own lane. It makes an entry like any
 other, so a descriptor that depends on the one right before it in its lane
 starts up to 4 cycles after that one's last vector instead of right behind
-it.
+it. A descriptor with any other dependency starts up to 5 cycles after its
+target's last vector, unless its lane holds it longer.
 
 Descriptor word
 ~~~~~~~~~~~~~~~
@@ -228,7 +233,8 @@ every assertion of ``rst_core_n``, and sends a lane beat only against a
 credit. A lane's completions come in its acceptance order, so the k-th pulse
 of ``cpl_credit[N]`` after reset completes lane N's descriptor k. The
 engine's behaviour for a sender that overdraws a lane's credits is not
-defined for that lane, and no other lane is affected.
+defined for that lane, and the stream can stall with ``desc_ready`` 0 until
+that lane's queue has room, so the other lanes can run dry meanwhile.
 
 Timing-set write
 ~~~~~~~~~~~~~~~~
@@ -374,13 +380,13 @@ strobe.
        data bit
      - TCK at ``cpol``, TMS 0, TDI 0
 
-An SPI frame opens with a SHIFT and closes after a SHIFT with ``end`` set.
-From release 1.2 it also closes after a descriptor of the lane that completes
-with ``cpl_fail`` (a WAIT ended by its limit, a VOID that the sender writes,
-or the VOID that replaces a stream error or a descriptor with a forward
-dependency). From the cycle after that descriptor's last vector, CS_n shows
-1 until the next SHIFT opens a frame, so a DUT that never became ready does
-not take the next transfer as part of the failed one. In release 1.1 such a
+An SPI frame opens with a SHIFT on an SPI lane and closes after a SHIFT with
+``end`` set. From release 1.2 it also closes after a descriptor of the lane
+that completes with ``cpl_fail`` (a WAIT ended by its limit, a VOID that the
+sender writes, or the VOID that replaces a stream error or a descriptor with a
+forward dependency). From the cycle after that descriptor's last vector, CS_n
+shows 1 until the next SHIFT opens a frame, so a DUT that never became ready
+does not take the next transfer as part of the failed one. In release 1.1 such a
 descriptor left the frame open, and CS_n stayed 0 through the idle vectors
 that followed and into the next SHIFT. A WAIT that ends ready leaves the
 frame open, and PARALLEL, I2C and JTAG lanes are unchanged.
@@ -433,8 +439,8 @@ the ready one are still sampled, and their samples are ignored.
 
 A WAIT whose polls are not ready ends after exactly ``wait_limit`` core
 cycles of its vectors, completing with ``cpl_fail``. Where a ready instant
-falls in the last 6 cycles of the limit, either outcome is allowed, and the
-WAIT completes once.
+falls in the last 6 cycles of the limit, either outcome is allowed. The WAIT
+completes once and never runs past its limit.
 
 From release 1.2 a WAIT that completes with ``cpl_fail`` closes an open SPI
 frame (see Vectors). Where either outcome is allowed, the frame closes exactly
@@ -492,9 +498,11 @@ Fixed latencies
      - From, to
      - Limit
    * - head to vector
-     - head instant (acceptance cycle + 3) of a descriptor that arrives at an
-       idle, running, unblocked lane with an empty queue, to its first
-       vector at the port
+     - head instant (acceptance cycle + 3, and one cycle later for each
+       cycle in which ``desc_ready`` is 0 right after the acceptance or an
+       earlier beat waits for free scoreboard entries) of a descriptor that
+       arrives at an idle, running, unblocked lane with an empty queue, to
+       its first vector at the port
      - at most 9 cycles
    * - ready to resume
      - a ready instant, to the next descriptor's first vector at the port
@@ -508,9 +516,11 @@ and running when no capture restart is under way. A descriptor that finds its
 lane idle and running, with nothing queued ahead of it, goes straight into
 the lane's head buffer and is at the port exactly 5 cycles after its head
 instant. A beat with ``dep_valid`` set, or under an ordering rule that names
-a lane with an outstanding descriptor, waits one cycle for its scoreboard
-entries and takes 6, even when no entry is made. Through the SRAM, behind
-other descriptors, the limit of 9 applies.
+a lane with a descriptor whose ``cpl_credit`` pulse has not come by the cycle
+after the acceptance, waits one cycle for each of its scoreboard entries and
+takes 6 with one entry and a cycle more for each further one, even when no
+entry is made. Through the SRAM, behind other descriptors, the
+limit of 9 applies.
 
 Resets
 ------
@@ -527,8 +537,12 @@ Resets
        asserted and for two cycles after, ``desc_ready``, ``cpl_credit``,
        ``cpl_fail`` and ``vec_valid`` are 0. Queues, counts, scoreboard,
        configuration, ordering rules and the set in force return to their
-       reset values. The timing-set table and queue memories keep their
-       contents, which are never read before they are written again. The
+       reset values. The timing-set table keeps its contents, and a select
+       after the reset reads the entry as last written. The queue memories
+       keep theirs, and are never read before they are written again. A
+       timing-set write reaches the table at the end of the cycle in which
+       ``desc_ready`` is 1 again after it. A write cut off by ``rst_core_n``
+       before then is lost, and the sender writes it again. The
        sender restores 512 credits per lane and restarts its sequence
        numbers at 0 before it sends again.
    * - ``rst_capN_n``

@@ -332,7 +332,8 @@ Memories
      - port 0 only, port 1 tied off
 
 The six macros cover 1,519,600 um2. Their Liberty is typical only, so the
-constraints derate them by 10%. Read data follows the falling edge, 0.38 to
+constraints scale their arcs by the kit's corner ratio: late 2.31 at ss and
+early 0.58 at ff. Read data follows the falling edge, 0.38 to
 0.53 ns after it in the view, so every SRAM output goes straight into a
 register within about 100 um of its data pins. Each lane queue uses port 0
 alone, because port 1's pins face away from the logic. Reads have priority,
