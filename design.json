@@ -95,7 +95,8 @@
       "+test=config",
       "+test=extremes",
       "+test=mix_a",
-      "+test=mix_b"
+      "+test=mix_b",
+      "+test=repairs"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1230,6 +1230,178 @@ def case_mix(name, seed):
     return case
 
 
+def stale_round(case, lane, protocol, first_limit, length, kinds):
+    """WAIT A, a HOLD, a CONFIG and three two-cycle WAITs, with every poll answered ready."""
+    def ready_wait(kind):
+        return case.wait(lane, kind, 0 if kind == pm.WAIT_STRETCH else 5, 1, (pm.DEVICE_FROM_POLL, 0))
+
+    case.config(lane, protocol, 2, first_limit)
+    ready_wait(kinds[0])
+    case.hold(lane, length)
+    case.config(lane, protocol, 2, 2)
+    for kind in kinds[1:]:
+        ready_wait(kind)
+
+
+def stale_ready(case):
+    """Late polls of an earlier WAIT against the two-cycle WAITs behind it."""
+    for lane, base in enumerate((20.0, 45.0, 70.0, 100.0)):
+        case.pe(lane, base, 6.0)
+    case.tset(0, [0] * 4)
+    case.select(0)
+    protocols = (pm.PARALLEL, pm.SPI, pm.I2C, pm.JTAG)
+    kinds = (pm.WAIT_LEVEL, pm.WAIT_STRETCH, pm.WAIT_RETURNED)
+
+    # A's polls are released from 14 cycles after it starts. A ends by a limit of 6 or 12 before the
+    # first release, or ready on its first poll (limit 40) with nine more in flight. The HOLD puts
+    # one release in the cycle in which B is loaded, and C has A's parity. B, C and D have a limit
+    # of 2, so each must fail.
+    rounds = [(6, length) for length in (8, 10, 12)]
+    rounds += [(12, length) for length in range(2, 13, 2)]
+    rounds += [(40, length) for length in range(0, 13, 2)]
+
+    # Each lane's first HOLD outlasts the writing of its rounds, so they run with no slip
+    for lane in range(4):
+        case.hold(lane, 150)
+        for index, (first_limit, length) in enumerate(rounds):
+            order = [kinds[(lane + index + step) % 3] for step in range(4)]
+            stale_round(case, lane, protocols[lane], first_limit, length, order)
+    case.quiet(10)
+
+
+def restart_waits(case, lane, protocol, pin, kinds, offset):
+    """Five WAITs queued behind the WAIT in progress when a long restart begins."""
+    case.config(lane, protocol, 2, 40)
+    case.quiet(4)
+
+    # rst_capN_n falls in the SHIFT's fourth cycle. Only the first WAIT starts before the lane
+    # stops, and its limit runs out in the restart. The others must wait for the restart to end.
+    case.cap_reset(lane, 11, 150, running=lane % 2 == 0, off_assert=offset,
+                   off_deassert=(offset + 4100) % 12000)
+    case.shift(lane, 0x1C30 | lane, 3, 1)
+    case.wait(lane, kinds[0], pin, 1, (pm.DEVICE_NEVER, 0))
+    for index in range(5):
+        kind = kinds[(index + 1) % len(kinds)]
+        case.wait(lane, kind, 0 if kind == pm.WAIT_STRETCH else pin, 1, (pm.DEVICE_FROM_POLL, 0))
+    case.shift(lane, 0x2C40 | lane, 1, 1)
+    case.quiet(4)
+
+
+def restart_short_run(case, lane, protocol, other, offset):
+    """One-cycle descriptors queued behind a SHIFT whose last bus cycle runs into a restart."""
+    case.config(lane, protocol, 8, 900)
+    case.quiet(4)
+
+    # rst_capN_n falls in the SHIFT's third bus cycle, so the lane stops as the SHIFT ends. The run
+    # is longer than the few one-cycle descriptors that the testbench lets start in a restart, and
+    # its CONFIG changes the idle vectors and the flush ratio.
+    case.cap_reset(lane, 26, 3, running=lane % 2 == 1, off_assert=offset,
+                   off_deassert=(offset + 7300) % 12000)
+    case.shift(lane, 0x3C50 | lane, 3, 1)
+    case.hold(lane, 0)
+    case.void(lane)
+    case.config(lane, other, 3, 900)
+    case.hold(lane, 0)
+    case.void(lane)
+    case.hold(lane, 0)
+    case.shift(lane, 0x2C60 | lane, 1, 1)
+    case.quiet(4)
+
+
+def restart_poll_end(case, lane, protocol, ratio, kind, pin, offset):
+    """A WAIT whose limit ends on the strobe of the poll in progress when a restart begins."""
+    case.config(lane, protocol, ratio, 5 * ratio)
+    case.quiet(4)
+
+    # The limit ends on the strobe of the fifth poll, which begins 4 cycles after rst_capN_n falls.
+    # That poll runs, and with nothing issued behind it, it keeps its strobe.
+    case.cap_reset(lane, 4 * ratio + 4, 3, running=True, off_assert=offset,
+                   off_deassert=(offset + 2900) % 12000)
+    case.wait(lane, kind, 0 if kind == pm.WAIT_STRETCH else pin, 1, (pm.DEVICE_NEVER, 0))
+    case.shift(lane, 0x2C70 | lane, 1, 1)
+    case.quiet(4)
+
+
+def restart_queue(case):
+    """Descriptors queued behind the one in progress when a capture restart begins."""
+    for lane, base in enumerate((85.0, 30.0, 60.0, 18.0)):
+        case.pe(lane, base, 5.0)
+
+    # Strobe in the last phase of each poll ratio, lane 1's by clamping
+    case.tset(12, [pm.lane_timing(5, 6, 0, 0), pm.lane_timing(9, 10, 0, 0),
+                   pm.lane_timing(1, 4, 0, 1), pm.lane_timing(2, 3, 1, 0)])
+    case.select(12)
+    protocols = (pm.PARALLEL, pm.SPI, pm.I2C, pm.JTAG)
+    pins = {pm.PARALLEL: 5, pm.SPI: 2, pm.I2C: 5, pm.JTAG: 3}
+    kinds = (pm.WAIT_LEVEL, pm.WAIT_STRETCH, pm.WAIT_RETURNED, pm.WAIT_LEVEL_ALT)
+    offsets = (6100, 400, 11700, 3300)
+
+    # Queued WAITs
+    for lane, protocol in enumerate(protocols):
+        restart_waits(case, lane, protocol, pins[protocol], kinds[lane:] + kinds[:lane], offsets[lane])
+
+    # Queued one-cycle descriptors
+    for lane, protocol in enumerate(protocols):
+        restart_short_run(case, lane, protocol, protocols[(lane + 3) % 4], offsets[(lane + 1) % 4])
+
+    # Limit on the strobe of the poll in progress. A poll that leaves the clock pin at its idle
+    # state looks like a lane stopped before it, so these WAITs move the clock pin.
+    setups = [(pm.SPI, 6, pm.WAIT_RETURNED), (pm.PARALLEL, 4, pm.WAIT_RETURNED),
+              (pm.I2C, 5, pm.WAIT_RETURNED), (pm.JTAG, 3, pm.WAIT_STRETCH)]
+    for lane, (protocol, ratio, kind) in enumerate(setups):
+        restart_poll_end(case, lane, protocol, ratio, kind, pins[protocol], offsets[(lane + 2) % 4])
+    case.quiet(10)
+
+
+def flush_trial(case, lane, pin, change, before, after):
+    """A select, accepted with nothing outstanding, that would come into force during a restart flush."""
+    case.select(before)
+    case.quiet(8)
+
+    # Counted from here, rst_capN_n is low from cycle 2 to 5 and the flush starts in cycle 27. A
+    # select accepted in cycle 19 + change would come into force in flush cycle change.
+    case.cap_reset(lane, 2, 3, running=True, off_assert=5100, off_deassert=1700)
+    case.idle(19 + change)
+    case.select(after)
+    case.wait(lane, pm.WAIT_LEVEL, pin, 1, (pm.DEVICE_FROM_POLL, 1))
+    case.quiet(8)
+
+
+def flush_select(case):
+    """Timing-set selects, accepted with nothing outstanding, that meet a capture restart flush."""
+    # Edges near the end of the capture window, so that two strobes one cycle apart leave the pin
+    # electronics no time for the second edge
+    for lane in range(4):
+        case.pe(lane, 105.0, 1.5)
+
+    # Strobe in phase 0 under set 1 and in the last phase under set 2
+    case.tset(1, [pm.lane_timing(0, 1, 0, 0)] * 4)
+    case.tset(2, [pm.lane_timing(5, 3, 1, 0)] * 4)
+    setups = [(pm.JTAG, 2, 3), (pm.SPI, 3, 2), (pm.PARALLEL, 2, 5), (pm.I2C, 3, 5)]
+    for lane, (protocol, ratio, _) in enumerate(setups):
+        case.config(lane, protocol, ratio, 900)
+    case.quiet(4)
+
+    # Set 1 to set 2 across the first flush bus cycle, then set 2 to set 1 across the second. A set
+    # that changed inside the first would give it two strobes, and inside the second no strobe or
+    # two strobes a cycle apart. Ratios stay at 2 and 3. A select waits for the flush, and from
+    # ratio 5 on that is longer than the 16 cycles that the testbench allows a drain.
+    for lane, (protocol, ratio, pin) in enumerate(setups):
+        for change in range(ratio + 1):
+            flush_trial(case, lane, pin, change, 1, 2)
+        for change in range(ratio, 2 * ratio + 1):
+            flush_trial(case, lane, pin, change, 2, 1)
+    case.quiet(10)
+
+
+def case_repairs():
+    case = Case("repairs", "stale polls, descriptors queued into a restart and selects during a flush", 21)
+    stale_ready(case)
+    restart_queue(case)
+    flush_select(case)
+    return case
+
+
 CASE_BUILDERS = {
     "workload": case_workload,
     "handshake": case_handshake,
@@ -1242,6 +1414,7 @@ CASE_BUILDERS = {
     "extremes": case_extremes,
     "mix_a": lambda: case_mix("mix_a", 101),
     "mix_b": lambda: case_mix("mix_b", 202),
+    "repairs": case_repairs,
 }
 
 
