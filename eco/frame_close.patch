@@ -1,5 +1,6 @@
-Release 1.2 frame close: a descriptor that completes with cpl_fail closes its lane's open SPI frame.
-The model, its cases and the testbench follow the change, and the frame_close case is the bench's twelfth run.
+Frame close, release 1.2's change: a descriptor that completes with cpl_fail closes its lane's open SPI frame.
+The model, its cases and the testbench follow the change. The frame_close case takes the bench's twelfth run in
+place of repairs and carries the repairs run's sequences too, since a bench holds at most twelve runs.
 
 --- a/rtl/pae_expander.sv
 +++ b/rtl/pae_expander.sv
@@ -210,10 +211,12 @@ The model, its cases and the testbench follow the change, and the frame_close ca
      return case
  
  
-@@ -1230,6 +1250,172 @@
-     return case
+@@ -1394,8 +1414,172 @@
+     case.quiet(10)
  
  
+-def case_repairs():
+-    case = Case("repairs", "stale polls, descriptors queued into a restart and selects during a flush", 21)
 +def frame_sequences(case, lane, protocol, ratio, pin):
 +    """Failed and ready descriptors inside and outside an open frame on one lane."""
 +    other = (lane + 1) % 4
@@ -323,7 +326,8 @@ The model, its cases and the testbench follow the change, and the frame_close ca
 +
 +
 +def case_frame_close():
-+    case = Case("frame_close", "a failed descriptor closes an open SPI frame, with every protocol beside it", 20)
++    case = Case("frame_close", "a failed descriptor closes an open SPI frame, with every protocol beside it, "
++                "and the function repairs' sequences", 20)
 +    for lane, base in enumerate((28.0, 52.0, 77.0, 19.0)):
 +        case.pe(lane, base, 4.0)
 +    case.tset(21, [pm.lane_timing(0, 1, 0, 0), pm.lane_timing(1, 3, 1, 0),
@@ -377,21 +381,21 @@ The model, its cases and the testbench follow the change, and the frame_close ca
 +        case.hold(lane, 3)
 +        case.shift(lane, 0x7E00 | lane, 0, 1)
 +    case.quiet(10)
-+    return case
 +
-+
- CASE_BUILDERS = {
-     "workload": case_workload,
-     "handshake": case_handshake,
-@@ -1242,6 +1428,7 @@
++    # The function repairs' sequences, since the bench holds at most twelve runs
+     stale_ready(case)
+     restart_queue(case)
+     flush_select(case)
+@@ -1414,7 +1598,7 @@
      "extremes": case_extremes,
      "mix_a": lambda: case_mix("mix_a", 101),
      "mix_b": lambda: case_mix("mix_b", 202),
+-    "repairs": case_repairs,
 +    "frame_close": case_frame_close,
  }
  
  
-@@ -1250,7 +1437,8 @@
+@@ -1423,7 +1607,8 @@
      for name in names or CASE_BUILDERS:
          case = CASE_BUILDERS[name]()
          either = [r for r in case.model.records
@@ -666,12 +670,11 @@ The model, its cases and the testbench follow the change, and the frame_close ca
      beats_taken = 0;
 --- a/design.json
 +++ b/design.json
-@@ -95,7 +95,8 @@
-       "+test=config",
+@@ -96,7 +96,7 @@
        "+test=extremes",
        "+test=mix_a",
--      "+test=mix_b"
-+      "+test=mix_b",
+       "+test=mix_b",
+-      "+test=repairs"
 +      "+test=frame_close"
      ]
    },
