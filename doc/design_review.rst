@@ -495,3 +495,53 @@ release 1.1 itself.
        keeps the design, the picture, the status, the target table, what is
        open and the commands.
      - README
+
+Findings on release 1.2
+-----------------------
+
+Directed inputs on release 1.2's RTL (commit 28a9152), each legal by the
+interface document, showed three faults at the ports. The bench run
+``repairs`` has a sequence for each on every lane. It fails on release 1.2's
+RTL, and with any one of the three fixes taken out it fails in that fix's
+sequence.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - J1
+     - A WAIT of limit 2 completes without ``cpl_fail`` on a ready instant
+       of the WAIT two before it: a release in the cycle in which a new
+       WAIT is loaded still read the poll flag that the load clears, and
+       raised ``ready`` with the old WAIT's parity.
+     - serious
+     - A release in that cycle raises no ``ready`` (``pae_deskew``).
+     - bench ``repairs``: WAITs behind HOLDs of 0 to 12 cycles, with level,
+       stretch and returned polls, on every lane
+   * - J2
+     - During a capture restart the scheduler still issued into the lane:
+       queued WAITs ran out their limits with no poll and failed, CONFIG,
+       VOID and HOLD of length 0 ran inside the restart, and an issue in the
+       poll's last cycle took its strobe while the next SHIFT could not
+       start.
+     - serious
+     - The scheduler issues only while the deskew's next state is RUN
+       (``lane_run``), from the cycle before the restart begins until its
+       flush ends.
+     - bench ``repairs``: six WAITs and runs of one-cycle descriptors
+       queued into a restart, and a limit that ends on the strobe of the
+       poll in progress
+   * - J3
+     - A select that came into force during a restart flush put two strobes
+       one cycle apart in one flush bus cycle, or none in one, which then
+       took a third bus cycle.
+     - serious
+     - A select waits in the ingress while any lane flushes or is about to
+       (``flush_near``), so every flush runs under one set.
+     - bench ``repairs``: selects swept across every cycle of a flush in
+       both directions, answered by pin electronics at 105 ns

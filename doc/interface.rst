@@ -282,10 +282,24 @@ Drain
 A timing-set write, a select and an ordering-rule change each wait in the
 ingress, with ``desc_ready`` low from the cycle after it is accepted, until
 every lane has drained: every lane beat accepted before it has completed. It
-then takes effect, and no beat after it is accepted before it has. A select reads the entry from the table
-and the new set is in force for every vector word whose ``vec_tset`` shows
-its index. Because of the drain, a descriptor never runs under a set other
-than the one in force when it was accepted.
+then takes effect, and no beat after it is accepted before it has.
+``desc_ready`` is 1 again in the cycle after the last of those completions'
+``cpl_credit`` pulses, or in the second cycle after the acceptance if that is
+later. A select reads the entry from the table. Its index shows in
+``vec_tset``, and its placements apply, from the word at the port six cycles
+after ``desc_ready`` is 1 again. Because of the drain, a descriptor never runs
+under a set other than the one in force when it was accepted.
+
+A select also waits for every capture restart flush (see Capture restart)
+that is in progress, or that has its first vector at the port up to 6 cycles
+after the cycle in which ``desc_ready`` would otherwise be 1 again.
+``desc_ready`` is then 1 again in the cycle after the flush's last vector is
+at the port, so every flush runs under one set. When a restart begins, a
+select whose ``desc_ready`` would be 1 again in the fifth cycle after
+``rst_capN_n`` falls or later also waits for the bus cycle that lane N
+finishes. ``desc_ready`` is then 1 again in the cycle in which that bus
+cycle's last vector is at the port, or in the sixth cycle after the fall if
+the lane has none in progress.
 
 Ordering rules
 ~~~~~~~~~~~~~~
@@ -475,17 +489,37 @@ After any reset of lane N's capture path (``rst_core_n``, or
 ``rst_capN_n`` alone), the lane restarts capture before it records strobes
 again:
 
-1. The lane starts no new bus cycle, and shows idle vectors. Descriptors
-   make no progress, but a WAIT's limit keeps counting.
+1. A bus cycle that starts at the vector port up to 6 cycles after the cycle
+   in which ``rst_capN_n`` falls is finished, and none starts later. The lane
+   then shows idle vectors. A ready instant up to 2 cycles after that cycle
+   still ends its WAIT, and a later one is dropped. No other descriptor starts
+   until the restart ends, so the lane's queued descriptors wait in the
+   queue. A descriptor whose first vector is at the port within those 6
+   cycles runs its first bus cycle, and then pauses like one in progress if
+   it has more. A one-cycle descriptor (CONFIG, VOID, HOLD of length 0) runs
+   entirely, and a longer HOLD shows its idle vectors up to the sixth cycle
+   and then pauses. A WAIT in progress, including one that started in those
+   6 cycles, keeps counting its limit and may end by it during the restart,
+   completing with ``cpl_fail``. A WAIT that is still queued does not count.
 2. 16 cycles after the lane's core half is out of reset, the engine releases
    the capture half's reset.
 3. The lane runs two flush bus cycles (idle vectors with a strobe, at its
    ratio), whose ``rclkN`` edges carry no data and release the capture half.
+   The first flush vector is at the vector port 22 cycles after
+   ``rst_capN_n`` rises, or 18 cycles after the last vector of the bus cycle
+   that the lane finished, whichever is later.
 4. From the next bus cycle on, strobes are recorded and samples paired again.
+   A descriptor paused in progress goes on in the cycle after the last flush
+   vector, and the descriptors queued behind it follow with no gap. If none
+   was in progress, the first queued descriptor's first vector is at the port
+   3 cycles after the last flush vector, unless its head-to-vector latency
+   (see Fixed latencies) puts it later.
 
 The pin electronics must give the flush cycles' edges like any other. After
-``rst_core_n`` every lane runs this restart at once, so the first descriptor
-after a core reset starts about 24 cycles later than on a running lane.
+``rst_core_n`` every lane runs this restart at once, with its first flush
+vector at the port 24 cycles after ``rst_core_n`` rises. The first descriptor
+after a core reset is at the port 30 cycles after ``rst_core_n`` rises, or 8
+cycles after its acceptance if that is later.
 
 Fixed latencies
 ---------------
@@ -505,7 +539,8 @@ Fixed latencies
        its first vector at the port
      - at most 9 cycles
    * - ready to resume
-     - a ready instant, to the next descriptor's first vector at the port
+     - a ready instant, to the next descriptor's first vector at the port,
+       unless a capture restart holds that descriptor
      - at most 7 cycles
    * - issue decision
      - inside the engine
@@ -550,8 +585,8 @@ Resets
        within three cycles, in step with
        ``clk_core``, and its capture half right after, so that the core half
        never reads a pointer that a reset has moved. Its samples and strobe records are
-       dropped, its WAIT sees no ready until paired samples flow again, and it
-       runs the capture restart. The core domain, the stream and the other
+       dropped, apart from a ready instant up to 2 cycles after the fall (see
+       Capture restart), and it runs the capture restart. The core domain, the stream and the other
        lanes go on.
 
 In test mode every reset synchronizer and derived reset passes its port

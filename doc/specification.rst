@@ -202,6 +202,15 @@ them as clock-gate enables.
      - Registered one-cycle pulse at a ready instant: the released sample
        answered a poll and matched. The scheduler takes it only while
        ``in_wait`` is 1 with the same parity, and only once per WAIT.
+   * - ``lane_run``
+     - deskew, scheduler
+     - The deskew's next state is RUN. The scheduler issues into the lane
+       only while it is 1.
+   * - ``flush_near``
+     - deskew, ingress
+     - Registered. The lane is in FLUSH, or in HOLD while the expander is
+       still stopping or the hold count has reached 12. A select waits in
+       the ingress while any lane's is 1.
 
 A descriptor of two or more cycles is followed with no gap: the scheduler
 sees ``last_next`` in cycle c, registers ``issue`` for cycle c+1, and the
@@ -261,7 +270,8 @@ A WAIT ends only on its own polls. The scheduler's parity check covers the
 two cycles between a release and ``wait_done``, and the deskew voids the poll
 flag of every record in flight whenever ``wait_parity`` toggles, because a
 poll released 16 cycles after its strobe could otherwise land in a later WAIT
-of the same parity.
+of the same parity. The flags clear at the end of the cycle in which the new
+WAIT is loaded, so a release in that cycle raises no ``ready`` either.
 
 Strobes are at least two cycles apart, so that the pin electronics can keep
 its edges 20 ns apart. The only sequence that could bring them closer is a
@@ -272,10 +282,16 @@ phase 0, so a poll shows no strobe in a cycle with ``issue`` or
 The expander and deskew restart capture as the interface document says.
 ``capture_state`` from the deskew is RUN, HOLD or FLUSH. In HOLD the expander
 finishes the bus cycle in progress, then raises ``stopped`` and starts no
-other. The deskew counts 16 cycles once the core half is out of reset and
+other. The scheduler issues nothing while ``lane_run`` is 0, which it already
+is in the cycle before HOLD, so every descriptor starts on a running lane and
+the queued ones wait for the restart to end. A WAIT in progress keeps
+counting its limit and may end by it during the restart. The deskew counts 16 cycles once the core half is out of reset and
 ``stopped`` is 1, releases the capture half's reset, and moves to FLUSH. The
 expander runs exactly two flush bus cycles (no ``strobe``), pulses
-``flush_done``, and the deskew moves to RUN.
+``flush_done``, and the deskew moves to RUN. A new set reaches the expanders
+four cycles after its select leaves the ingress, so the select waits while any
+lane's ``flush_near`` is 1, and every flush runs under one set with one strobe
+in each of its bus cycles.
 
 ``rst_capN_n`` reaches the core half only through a ``clk_core``
 synchronizer, so that it asserts and releases in step with the scheduler.
