@@ -98,43 +98,44 @@ puts $report [format "port registers on extraction: %d, %.3f to %.3f ns; %d abov
     [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [llength $late] $high]
 
 # Moves
+# With no late port register the round writes the database unchanged.
 if {![llength $late]} {
     close $report
     write_db $output
-    return
-}
-eco_open_routing
-set touched {}
-foreach entry $late {
-    lassign $entry pin latency
-    set iterm [sta::sta_to_db_pin $pin]
-    set flop [$iterm getInst]
-    set flop_box [$flop getBBox]
-    set ranked {}
-    dict for {leaf leaf_latency} $leaf_latencies {
-        if {$leaf_latency eq "" || $leaf_latency < $low || $leaf_latency > $high - 0.2} continue
-        set box [$leaf getBBox]
-        set distance [expr {abs([$box xMin] - [$flop_box xMin]) + abs([$box yMin] - [$flop_box yMin])}]
-        if {$distance <= 400 * $dbu} {
-            lappend ranked [list $distance $leaf $leaf_latency]
+} else {
+    eco_open_routing
+    set touched {}
+    foreach entry $late {
+        lassign $entry pin latency
+        set iterm [sta::sta_to_db_pin $pin]
+        set flop [$iterm getInst]
+        set flop_box [$flop getBBox]
+        set ranked {}
+        dict for {leaf leaf_latency} $leaf_latencies {
+            if {$leaf_latency eq "" || $leaf_latency < $low || $leaf_latency > $high - 0.2} continue
+            set box [$leaf getBBox]
+            set distance [expr {abs([$box xMin] - [$flop_box xMin]) + abs([$box yMin] - [$flop_box yMin])}]
+            if {$distance <= 400 * $dbu} {
+                lappend ranked [list $distance $leaf $leaf_latency]
+            }
         }
-    }
-    if {![llength $ranked]} {
-        puts $report [format "%s at %.3f ns: no leaf early enough within 400 um" [$flop getName] $latency]
-        continue
-    }
-    lassign [lindex [lsort -integer -index 0 $ranked] 0] distance leaf leaf_latency
-    set old_net [$iterm getNet]
-    set new_net [[$leaf findITerm X] getNet]
-    $iterm disconnect
-    $iterm connect $new_net
-    foreach net [list $old_net $new_net] {
-        if {$net ni $touched} {
-            lappend touched $net
+        if {![llength $ranked]} {
+            puts $report [format "%s at %.3f ns: no leaf early enough within 400 um" [$flop getName] $latency]
+            continue
         }
+        lassign [lindex [lsort -integer -index 0 $ranked] 0] distance leaf leaf_latency
+        set old_net [$iterm getNet]
+        set new_net [[$leaf findITerm X] getNet]
+        $iterm disconnect
+        $iterm connect $new_net
+        foreach net [list $old_net $new_net] {
+            if {$net ni $touched} {
+                lappend touched $net
+            }
+        }
+        puts $report [format "%s moved from %.3f ns to the leaf %s at %.3f ns, %.0f um away" [$flop getName] $latency \
+            [$leaf getName] $leaf_latency [expr {$distance / double($dbu)}]]
     }
-    puts $report [format "%s moved from %.3f ns to the leaf %s at %.3f ns, %.0f um away" [$flop getName] $latency \
-        [$leaf getName] $leaf_latency [expr {$distance / double($dbu)}]]
+    set violations [eco_route $block $touched $work $report $::env(LOG_DIR)/6_0_eco_ports.log]
+    eco_finish $work $report $violations $output
 }
-set violations [eco_route $block $touched $work $report $::env(LOG_DIR)/6_0_eco_ports.log]
-eco_finish $work $report $violations $output
