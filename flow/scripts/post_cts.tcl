@@ -250,6 +250,51 @@ set core_mean [mean $core_values]
 utl::info FLW 825 [format "All core registers %.3f to %.3f ns after the early branches" \
     [tcl::mathfunc::min {*}$core_values] [tcl::mathfunc::max {*}$core_values]]
 
+# Early port registers
+# After routing the vector port registers came out 0.06 ns below their placement estimate and missed the window's
+# 3.0 ns, while the descriptor ports came out 0.09 ns above theirs (run S19). A driver of port register clock pins
+# whose earliest port register lies under 3.10 ns gets a buffer ahead of it, unless a port register behind it would
+# then pass 3.30 ns.
+set port_low 3.10
+set port_high 3.30
+sta::worst_slack_cmd max
+set port_drivers {}
+foreach pin $port_pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver ne "NULL"} {
+        dict lappend port_drivers [[$driver getInst] getName] $pin
+    }
+}
+dict for {driver_name pins} $port_drivers {
+    set values [lmap pin $pins {pin_latency $pin clk_core}]
+    if {"" in $values || [tcl::mathfunc::min {*}$values] >= $port_low} continue
+    set driver [$block findInst $driver_name]
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} continue
+    set input_net [$input getNet]
+    set box [$driver getBBox]
+    set output [add_cell sky130_fd_sc_hd__clkbuf_2 ${driver_name}_port_lift $input_net [$box xMin] [$box yMin]]
+    $input disconnect
+    $input connect $output
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set lifted [lmap pin $pins {pin_latency $pin clk_core}]
+    if {[tcl::mathfunc::max {*}$lifted] > $port_high} {
+        $input disconnect
+        $input connect $input_net
+        odb::dbInst_destroy [$block findInst ${driver_name}_port_lift]
+        odb::dbNet_destroy $output
+        estimate_parasitics -placement
+        utl::info FLW 855 [format "%s: port registers %.3f to %.3f ns, not lifted (%.3f ns with a buffer)" $driver_name \
+            [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [tcl::mathfunc::max {*}$lifted]]
+        continue
+    }
+    utl::info FLW 854 [format "%s: port registers from %.3f to %.3f ns lifted to %.3f to %.3f ns" $driver_name \
+        [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
+        [tcl::mathfunc::min {*}$lifted] [tcl::mathfunc::max {*}$lifted]]
+}
+
 # Late SRAM clocks
 # The tree builder delays the SRAMs' branch to its own estimate, and after routing the lane 2 queue SRAM's clk0
 # arrived 0.073 ns after the latest register at ss (run S16), past the 0.6 ns skew over flops and SRAM clock pins.
