@@ -42,12 +42,23 @@ $(FRAME_CLOSE_RESULTS)/1_2_yosys.v: $(FRAME_CLOSE_SOURCE)/design.json | sram-vie
 frame-close-synth: $(FRAME_CLOSE_RESULTS)/1_2_yosys.v
 
 # The change on the final database of the ECO rounds
+# An attempt whose route needs met4 names the spare at fault, and the next attempt passes it over.
 $(FRAME_CLOSE_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_final.odb $(FLOW_ROOT)/flow/scripts/frame_close.tcl \
 		$(FLOW_ROOT)/flow/scripts/eco_routing.tcl
 	mkdir -p $(FRAME_CLOSE_RESULTS) $(FRAME_CLOSE_REPORTS)
-	PAE_ECO_INPUT=$< PAE_ECO_OUTPUT=$(FRAME_CLOSE_RESULTS)/6_0_frame_close.odb \
-	    PAE_ECO_WORK=$(FRAME_CLOSE_RESULTS)/frame_close PAE_ECO_REPORT=$(FRAME_CLOSE_REPORTS)/6_0_frame_close.rpt \
-	    $(FRAME_CLOSE_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/frame_close.tcl RUN_LOG_NAME_STEM=6_0_frame_close
+	rm -f $(FRAME_CLOSE_RESULTS)/6_0_frame_close.odb $(FRAME_CLOSE_REPORTS)/6_0_frame_close.attempt*.rpt
+	skip=; \
+	for attempt in 1 2 3 4; do \
+	    rm -f $(FRAME_CLOSE_RESULTS)/frame_close/skip.txt; \
+	    PAE_ECO_INPUT=$< PAE_ECO_OUTPUT=$(FRAME_CLOSE_RESULTS)/6_0_frame_close.odb PAE_FRAME_CLOSE_SKIP="$$skip" \
+	        PAE_ECO_WORK=$(FRAME_CLOSE_RESULTS)/frame_close PAE_ECO_REPORT=$(FRAME_CLOSE_REPORTS)/6_0_frame_close.rpt \
+	        $(FRAME_CLOSE_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/frame_close.tcl RUN_LOG_NAME_STEM=6_0_frame_close \
+	        && break; \
+	    cp $(FRAME_CLOSE_REPORTS)/6_0_frame_close.rpt $(FRAME_CLOSE_REPORTS)/6_0_frame_close.attempt$$attempt.rpt; \
+	    test -s $(FRAME_CLOSE_RESULTS)/frame_close/skip.txt || exit 1; \
+	    skip=$$(cat $(FRAME_CLOSE_RESULTS)/frame_close/skip.txt); \
+	done; \
+	test -f $(FRAME_CLOSE_RESULTS)/6_0_frame_close.odb
 	cp $(FRAME_CLOSE_RESULTS)/6_0_frame_close.odb $@
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(FRAME_CLOSE_RESULTS)/6_1_fill.sdc
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(FRAME_CLOSE_RESULTS)/6_final.sdc

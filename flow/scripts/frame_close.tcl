@@ -116,7 +116,16 @@ global_route -start_incremental
 # The mux of the lane's spare groups that needs the least new wire to the frame_open D pin and to the drivers of
 # the old next state and of fail's next state. fail's D net runs up to 300 um from its driver beside the expander
 # to the register, so the mux taps it near the driver.
+# A spare listed in PAE_FRAME_CLOSE_SKIP is passed over (see the upper-layer check at the end).
+set skipped {}
+if {[info exists ::env(PAE_FRAME_CLOSE_SKIP)]} {
+    set skipped $::env(PAE_FRAME_CLOSE_SKIP)
+}
+foreach name $skipped {
+    puts $report "passed over: $name, whose route needed met4 in an earlier attempt"
+}
 set changed_nets {}
+set net_spares {}
 for {set lane 0} {$lane < 4} {incr lane} {
     set frame_register [find_register $block "g_lane\\\[$lane\\\].u_expander.frame_open\$_DFFE_PN0P_"]
     set fail_register [find_register $block "g_lane\\\[$lane\\\].u_expander.fail\$_DFF_PN0_"]
@@ -128,7 +137,7 @@ for {set lane 0} {$lane < 4} {incr lane} {
 
     set mux ""
     foreach inst [$block getInsts] {
-        if {![string match "spare_expander${lane}_*_mux2_2_0" [$inst getName]]} continue
+        if {![string match "spare_expander${lane}_*_mux2_2_0" [$inst getName]] || [$inst getName] in $skipped} continue
         set output_spot [pin_centre [$inst findITerm X]]
         set wire 0
         foreach target $targets {
@@ -160,6 +169,9 @@ for {set lane 0} {$lane < 4} {incr lane} {
     $data_pin connect $next_net
     $mux setDoNotTouch 1
     lappend changed_nets $old_net $next_net $fail_net $tie_net
+    foreach net [list $old_net $next_net $fail_net $tie_net] {
+        dict set net_spares [$net getName] [$mux getName]
+    }
 
     lassign [$mux getLocation] mux_x mux_y
     lassign [pin_centre $data_pin] data_x data_y
@@ -211,6 +223,10 @@ foreach net $changed_nets {
     set layers [wire_layers $net]
     if {"met4" in $layers || "met5" in $layers} {
         incr upper_layers
+        set spare [dict get $net_spares [$net getName]]
+        if {$spare ni $skipped} {
+            lappend skipped $spare
+        }
     }
     if {![llength $layers]} {
         incr unrouted
@@ -218,6 +234,16 @@ foreach net $changed_nets {
     puts $report [format "routed: %s, %.1f um on %s" [$net getName] [expr {[wire_length $net] / double($dbu)}] $layers]
 }
 close $report
+
+# Upper layers
+# The router may jog a changed net through met4 where met2 is full (lane 2's fail net in run S19), and met4 must stay
+# as it is. The spare of such a net is written to skip.txt, and eco/frame_close.mk runs the stage again from the
+# same database with that spare passed over.
+if {$upper_layers > 0 && $violations == 0 && $antenna_nets == 0 && $unrouted == 0} {
+    set stream [open $work/skip.txt w]
+    puts $stream $skipped
+    close $stream
+}
 if {$violations > 0 || $antenna_nets > 0 || $upper_layers > 0 || $unrouted > 0} {
     error "the change left $violations router violations, $antenna_nets antenna nets, $upper_layers nets on met4\
         or met5 and $unrouted nets with no wire, see $work"
