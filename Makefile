@@ -14,7 +14,7 @@ include flow/recipe.mk
 include flow/flow.mk
 include flow/eco.mk
 include eco/frame_close.mk
-# Hand-off views of release 1.2 come from the frame close change's database
+# Hand-off views come from the frame close change's database
 HANDOFF_ODB ?= $(FRAME_CLOSE_RESULTS)/6_final.odb
 HANDOFF_GDS ?= $(FRAME_CLOSE_RESULTS)/6_final.gds
 HANDOFF_SIGNOFF ?= $(SIGNOFF_OUT)/ullswater_pae_frame_close
@@ -42,7 +42,7 @@ function:
 early: place
 	signoff run $(CONFIG) --early $(FLOW_RESULTS)/3_place.odb
 
-# Every check at both levels: release 1.1's routed database after its ECO stages, then release 1.2's frame close
+# Every check at both levels: the base routed database after its ECO stages, then the frame close
 # change on it, each with the project's own checks, then the hand-off views of the change's database. From a clean
 # checkout this runs the whole flow first. A failing step does not stop the later ones. SIGNOFF_ARGS=--record
 # renews runs/signoff.csv.

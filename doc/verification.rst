@@ -489,6 +489,44 @@ that draw (bit 6 of a waiter distance) led to a new last section of ``deps``
 with 48 deep waiters in every scoreboard entry. Eight other survivors of
 ``--seed 2`` are not answered yet.
 
+Function repairs
+----------------
+
+The twelfth run of the base bench, ``repairs``, covers the three faults of
+design review J1 to J3 on every lane: WAITs of limit 2 behind an earlier
+WAIT's releases, descriptors queued into a capture restart, and selects
+swept across every cycle of a restart flush in both directions (run record
+"Function repairs and the SRAM clock branch"). Release 1.2's RTL fails it,
+and the mended RTL with any one of the three fixes taken out fails it in
+that fix's sequence. In the frame close level's patched copy, ``frame_close``
+takes the twelfth run and carries the same sequences.
+
+Writing these sequences showed where the bench is loose, and these points
+stand:
+
+* It checks the two-cycle spacing of strobes only through its pin
+  electronics, which cannot answer two strobes one cycle apart within 108 ns
+  when their delay is long. ``flush_select`` sets 105 ns for that reason.
+  With edges about 40 ns after their strobe cycle the old fault passes.
+* A first flush bus cycle with no strobe passes as a later start of the
+  flush, and a set change inside the second flush bus cycle makes the bench
+  expect a second strobe one cycle after the first.
+* Up to about four one-cycle descriptors may start after a restart begins
+  before the bench objects, and a poll that leaves the lane's clock pin at
+  its idle level looks like a stopped lane apart from its strobe, so a
+  missing strobe on the poll in progress is seen only with returned or
+  stretch polls, which ``restart_queue`` uses.
+* The bench allows a drain to end at most 16 cycles after the lanes have
+  drained (table below). A select that meets a flush now waits for it, up to
+  two bus cycles, so at ratio 5 and above such a select fails the bench
+  although the interface document (Drain) allows it, for example ``drain of
+  the beat accepted at 69 does not finish`` at ratio 8. No case sends one,
+  so ``flush_select`` keeps to ratios 2 and 3. The bench is a locked file
+  (``signoff lock``), so its bound stays.
+* The patched bench of the frame close level still accepts a WAIT that
+  shows no poll when it starts as a restart begins, which the mended RTL no
+  longer does.
+
 The bench's own bounds
 ----------------------
 

@@ -1,4 +1,4 @@
-# Frame close: release 1.2's metal-only change on release 1.1's routed database
+# Frame close: the metal-only change on the base routed database
 
 FRAME_CLOSE_PATCH := eco/frame_close.patch
 FRAME_CLOSE_SOURCE := build/frame_close/source

@@ -1,4 +1,4 @@
-# Ullswater-PAE release 1.2: the frame close change, a metal-only ECO on release 1.1's routed database
+# Ullswater-PAE: the frame close change, a metal-only ECO on the base level's routed database
 include = "signoff/ullswater_pae.limits.toml"
 name = "ullswater_pae-frame_close"
 design = "build/frame_close/source/design.json"

@@ -1,4 +1,4 @@
-# Frame close: a metal-only change on release 1.1's routed database
+# Frame close: a metal-only change on the base routed database
 
 # Each lane's frame_open register gets a spare mux2 ahead of its functional D pin: A0 takes the old next state,
 # A1 stays on the spare group's tie-low net and S takes the next state of the lane's fail register, so a
