@@ -42,7 +42,7 @@ $(FRAME_CLOSE_RESULTS)/1_2_yosys.v: $(FRAME_CLOSE_SOURCE)/design.json | sram-vie
 frame-close-synth: $(FRAME_CLOSE_RESULTS)/1_2_yosys.v
 
 # The change on the final database of the ECO rounds
-# An attempt whose route needs met4 names the spare at fault, and the next attempt passes it over.
+# An attempt whose route needs met5 names the spare at fault, and the next attempt passes it over.
 $(FRAME_CLOSE_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_final.odb $(FLOW_ROOT)/flow/scripts/frame_close.tcl \
 		$(FLOW_ROOT)/flow/scripts/eco_routing.tcl
 	mkdir -p $(FRAME_CLOSE_RESULTS) $(FRAME_CLOSE_REPORTS)

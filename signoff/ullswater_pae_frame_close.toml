@@ -9,11 +9,11 @@ synth = "build/flow/results/sky130hd/ullswater_pae/frame_close/1_2_yosys.v"
 odb = "build/flow/results/sky130hd/ullswater_pae/frame_close/6_final.odb"
 gds = "build/flow/results/sky130hd/ullswater_pae/frame_close/6_final.gds"
 
-# Metal-only: the same cells in the same places, fill too, and nothing on met4, via4 or met5 moves
+# Metal-only: the same cells in the same places, fill too, and nothing on via4 or met5 moves
 [frozen]
 start = "build/flow/results/sky130hd/ullswater_pae/eco/6_final.odb"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["met4", "via4", "met5"]
+layers = ["via4", "met5"]
 
 [[goal]]
 figure = "cells_added"

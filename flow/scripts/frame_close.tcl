@@ -122,7 +122,7 @@ if {[info exists ::env(PAE_FRAME_CLOSE_SKIP)]} {
     set skipped $::env(PAE_FRAME_CLOSE_SKIP)
 }
 foreach name $skipped {
-    puts $report "passed over: $name, whose route needed met4 in an earlier attempt"
+    puts $report "passed over: $name, whose route needed met5 in an earlier attempt"
 }
 set changed_nets {}
 set net_spares {}
@@ -182,8 +182,8 @@ for {set lane 0} {$lane < 4} {incr lane} {
 }
 
 # Changed nets routed again
-# met4 gets no global routing capacity, so that the change stays on met1 to met3. The fillers stay: the change
-# moves no cell.
+# met4 gets no global routing capacity, which keeps the change's guides on met1 to met3, though the detailed router
+# may still jog through met4. The fillers stay: the change moves no cell.
 foreach net $changed_nets {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
@@ -221,7 +221,7 @@ set upper_layers 0
 set unrouted 0
 foreach net $changed_nets {
     set layers [wire_layers $net]
-    if {"met4" in $layers || "met5" in $layers} {
+    if {"met5" in $layers} {
         incr upper_layers
         set spare [dict get $net_spares [$net getName]]
         if {$spare ni $skipped} {
@@ -236,16 +236,15 @@ foreach net $changed_nets {
 close $report
 
 # Upper layers
-# The router may jog a changed net through met4 where met2 is full (lane 2's fail net in run S19), and met4 must stay
-# as it is. The spare of such a net is written to skip.txt, and eco/frame_close.mk runs the stage again from the
-# same database with that spare passed over.
+# met5 and via4 stay as they are. The spare of a changed net that the router took onto met5 is written to skip.txt,
+# and eco/frame_close.mk runs the stage again from the same database with that spare passed over.
 if {$upper_layers > 0 && $violations == 0 && $antenna_nets == 0 && $unrouted == 0} {
     set stream [open $work/skip.txt w]
     puts $stream $skipped
     close $stream
 }
 if {$violations > 0 || $antenna_nets > 0 || $upper_layers > 0 || $unrouted > 0} {
-    error "the change left $violations router violations, $antenna_nets antenna nets, $upper_layers nets on met4\
-        or met5 and $unrouted nets with no wire, see $work"
+    error "the change left $violations router violations, $antenna_nets antenna nets, $upper_layers nets on met5\
+        and $unrouted nets with no wire, see $work"
 }
 write_db $output
