@@ -32,14 +32,14 @@ Placement and supplies
 Power
 -----
 
-On the testbench's sustained workload at tt the block draws 84.66 mW (run
-S16, release 1.1; 84.46 mW in S8, release 1.0). Sign-off counts each SRAM
+On the testbench's sustained workload at tt the block draws 83.94 mW (run
+S21, release 1.3; 84.66 mW in S16, release 1.1). Sign-off counts each SRAM
 at its Liberty power on that workload (2.32 mW for a lane queue SRAM,
 1.61 mW for a timing-set SRAM) and adds 4 mW to each, so the six macros make
-36.50 mW of the total. By group, S16's total is 22.29 mW in the clock
-network, 21.70 mW in the sequential cells, 4.16 mW in the combinational
+36.50 mW of the total. By group, S21's total is 21.50 mW in the clock
+network, 21.68 mW in the sequential cells, 4.25 mW in the combinational
 cells and 36.50 mW in the macros (Ullswater-PAE specification, Power).
-S16's static IR drop (0.32% on VSS, 0.31% on VDD) was computed at that same
+S21's static IR drop (0.32% on the worst rail) was computed at that same
 power, so it is conservative against the specification's 4 mW per SRAM.
 The block keeps at most half of the 3% budget, and the rest is left to the
 chip's grid. The SRAM figures rest on the kit's typical-only views and are
@@ -55,9 +55,10 @@ either side. The chip's tree should deliver ``clk_core`` to the block's pin
 with that in mind. The four ``rclkN`` come from the pin electronics, 1 to
 50 MHz, asynchronous to ``clk_core`` and to each other.
 
-In run S16 (release 1.1) the clock report measures these insertions at
-the slow corner, from the clock pin to the registers' clock pins. S8's
-figures (release 1.0) stand beside them.
+In run S21 (release 1.3, the frame close level's database) the clock report
+measures these insertions at the slow corner, from the clock pin to the
+registers' clock pins. S16's figures (releases 1.1 and 1.2) stand beside
+them.
 
 .. list-table::
    :header-rows: 1
@@ -65,42 +66,42 @@ figures (release 1.0) stand beside them.
 
    * - Registers
      - Count
+     - S21, min / mean / max (ns)
      - S16, min / mean / max (ns)
-     - S8, min / mean / max (ns)
    * - descriptor and completion ports, west edge
      - 130
+     - 3.184 / 3.220 / 3.293
      - 3.195 / 3.272 / 3.369
-     - 3.140 / 3.198 / 3.383
    * - vector ports, east edge
      - 137
+     - 3.069 / 3.135 / 3.231
      - 3.032 / 3.064 / 3.149
-     - 3.065 / 3.088 / 3.169
-   * - every ``clk_core`` register (skew 0.548 ns in S16, 0.515 ns in S8)
-     - 5,111
-     - 3.026 / 3.271 / 3.575
-     - 3.065 / 3.236 / 3.579
+   * - every ``clk_core`` register and SRAM clock pin (skew 0.411 ns in S21)
+     - 5,121
+     - 2.913 / 3.127 / 3.324
+     - 3.026 / 3.271 / 3.575 (registers only)
    * - ``rclk0`` capture registers
      - 256
+     - 1.464 / 1.492 / 1.505
      - 1.457 / 1.466 / 1.477
-     - 1.453 / 1.464 / 1.473
    * - ``rclk1`` capture registers
      - 256
+     - 1.428 / 1.437 / 1.445
      - 1.404 / 1.416 / 1.426
-     - 1.393 / 1.405 / 1.416
    * - ``rclk2`` capture registers
      - 256
+     - 1.359 / 1.367 / 1.380
      - 1.355 / 1.363 / 1.369
-     - 1.368 / 1.376 / 1.382
    * - ``rclk3`` capture registers
      - 256
+     - 1.393 / 1.421 / 1.440
      - 1.396 / 1.407 / 1.415
-     - 1.395 / 1.415 / 1.428
 
-In S16 two registers of the descriptor and completion group
-(``u_ingress.cpl_fail[1]`` and ``[3]``) were moved to an earlier clock leaf
-by the ECO stage's ports round. The group ends 0.031 ns under the top of
-the window and the vector group starts 0.032 ns above its bottom, so the
-chip's tree should not count on more margin than that.
+In S21 the clock leaves of the early port registers each got a buffer ahead
+of them when the tree was built, and the ECO stage's ports round found no
+late port register to move. The groups keep 0.069 ns above the bottom of the
+window and 0.107 ns under its top, so the chip's tree should not count on
+more margin than that.
 
 In scan test ``test_mode`` is 1 and every flop of the block is on
 ``clk_core``. ``test_mode`` may change only while every reset is asserted,
@@ -215,10 +216,30 @@ hold a constant in every mode and drive nothing, so ATPG should treat them as
 unused. A change that puts a spare flop to use brings it into the logic
 without a scan path, and its test coverage must be settled with that change.
 
-Release 1.2 puts four spare ``mux2_2`` cells to use, one beside each
-expander (``spare_expander0_1``, ``spare_expander1_1``, ``spare_expander2_1``
-and ``spare_expander3_1``), for the frame close change below. The other 14
-groups are still whole.
+The frame close change puts four spare ``mux2_2`` cells to use, one beside
+each expander. In release 1.3 (run S21) these are ``spare_expander0_1``,
+``spare_expander1_1``, ``spare_expander2_2`` and ``spare_expander3_1``. The
+other 14 groups are still whole.
+
+Changes in release 1.3
+----------------------
+
+Release 1.3 changes three behaviours at the ports and nothing at the block's
+edge. A WAIT ends only on its own polls, so a DUT that never answered a short
+WAIT is no longer reported ready on an earlier WAIT's poll. During a capture
+restart the lane issues nothing: descriptors queued behind the one in
+progress wait for the restart to end and then run, so a WAIT queued behind a
+restart polls its DUT instead of running out its limit. A select waits for
+every restart flush in progress, so a flush keeps one strobe in each bus
+cycle with strobes at least two cycles apart, and ``desc_ready`` can then stay
+low for up to the flush's two bus cycles longer. The interface document
+(Drain, Capture restart) gives the figures.
+
+The block was laid out again from the repaired RTL by the same flow, so every
+mask changes. Its outline follows the synthesized area at the same starting utilization: 2481.24 x 1661.92 um, 0.46 um narrower than release 1.2, with the pins on the same edges in the same order. The frame
+close change of release 1.2 is made on the new routed database as before,
+and may now change met4 and via3 besides the layers below them. via4 and
+met5 stay as routed.
 
 Changes in release 1.2
 ----------------------
@@ -346,19 +367,16 @@ clock.
 Hand-off status
 ---------------
 
-From release 1.2, ``make handoff`` builds the views from the frame close
-change's database (the flow variant ``frame_close``), with the parasitics of
-that level's sign-off run. In run S18, the release run of 1.2 (one
-uninterrupted ``make signoff`` of commit 28a9152 from a clean checkout with
-an empty home folder), that database is routed to zero violations and is
-clean in DRC, LVS and antennas, with setup, hold, slew and capacitance met
-at every corner in both modes, and sign-off gives ``SIGNOFF PASS`` at both
-levels. S18's own hand-off took the flow's single-corner extraction, so the
-views of release 1.2 are those that ``make handoff`` wrote with the fix (commit 754cd55, run from a checkout of f8d6db9)
-from S18's database afterwards, with sign-off's extraction for each corner
-(runs/S18_handoff_manifest.txt). Release 1.1 carries the views that ``make
-handoff`` wrote in S16 (runs/S16_handoff_manifest.txt). Release 1.0's views came from run S8 in
-the same way. The outline,
+``make handoff`` builds the views from the frame close change's database (the
+flow variant ``frame_close``), with the parasitics of that level's sign-off
+run. In run S21, the release run of 1.3 (one uninterrupted ``make signoff`` of
+commit 29e34a1 from a clean checkout with an empty home folder), that database
+is routed to zero violations and is clean in DRC, LVS and antennas, with
+setup, hold, slew and capacitance met at every corner in both modes, and
+sign-off gives ``SIGNOFF PASS`` at both levels. The views of release 1.3 are
+those that S21 wrote, from sign-off's extraction for each corner
+(runs/S21_handoff_manifest.txt). Releases 1.2 and 1.1 carry theirs
+(runs/S18_handoff_manifest.txt, runs/S16_handoff_manifest.txt). The outline,
 pins and pin order are those of the placed database. SRAM timing in the
 Liberty views and the port summary rests on the kit's typical-only SRAM
 views, scaled to each corner, so those figures are estimates.

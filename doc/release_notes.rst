@@ -1,6 +1,141 @@
 Ullswater-PAE release notes
 ===========================
 
+Release 1.3
+-----------
+
+Release 1.3 is commit 29e34a1 (29e34a152e4395c379f361967b70514a2ece5a40). It mends three faults of release 1.2's
+function and lays the block out again, because the scheduler carries no spare
+cells. Release 1.2's frame close change stays as it was built: the patch
+``eco/frame_close.patch``, now on the repaired files, and the metal-only stage
+``flow/scripts/frame_close.tcl`` on the new routed database, signed off at
+its own level (``signoff/ullswater_pae_frame_close.toml``).
+
+Run S21, the release run, is ``make signoff`` of that commit in one
+uninterrupted run from a clean checkout with an empty home folder, with
+``--record``. It gave ``SIGNOFF PASS`` at both levels (28 and
+29 passed), every project check passed on both databases (scan shift
+9 of 9, four-state 12 of 12, Gray buses 16 of 16, clock report 22 of 22, port
+timing 10 of 10, known-risk figures 3 of 3, floorplan 69 of 69), ``tb/pending``
+is empty, the hand-off views were written from the frame close level's
+extraction, and ``make signoff`` ended with exit status 0, in 104
+minutes. The run record is "Function repairs and the SRAM clock branch".
+
+What changed against 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Function (design review J1 to J3). A ready released in the cycle in which
+  a WAIT is loaded no longer ends a later WAIT. The scheduler issues nothing
+  into a lane whose capture restart has begun or begins in the next cycle.
+  A select waits while any lane's restart flush is in progress or due. The
+  interface document (Drain, Capture restart) gives the figures.
+* Verification. The base bench's twelfth run, ``repairs``, fails on release
+  1.2's RTL and passes on 1.3's. In the frame close level's patched copy,
+  ``frame_close`` carries the same sequences.
+* Clock tree. Two steps after the tree is built: a late SRAM clock pin loses
+  the delay buffer nearest it (skew over flops and SRAM clock pins 0.413 ns
+  against 1.2's 0.622 ns), and clock leaves whose port registers lie early
+  at the placement estimate get a buffer ahead of them (vector ports 3.069 to
+  3.231 ns).
+* Layout. A new run of the flow, with the same settings, floorplan rules and
+  ECO rounds. The outline follows the synthesized area at the same starting
+  utilization: 2481.24 x 1661.92 um against 1.2's 2481.7 x 1661.9 um.
+* Frame close level. met4 and via3 may now change with the change, while via4
+  and met5 stay frozen, and the stage passes over a spare whose route would
+  need met5. In S21 the change used the spares ``spare_expander0_1``,
+  ``spare_expander1_1``, ``spare_expander2_2`` and ``spare_expander3_1``.
+* Own checks. A row of ``tb/pending`` covers one item of one check up to its
+  listed figure, and the clock report's row is gone.
+* Documents. Thirteen statements of the interface document, the
+  specification and the design review were corrected or completed.
+
+Sign-off figures of 1.3
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure (sign-off unless named)
+     - 1.2 frame close, S18
+     - 1.3 base level, S21
+     - 1.3 frame close, S21
+   * - Setup at ss, func / shift (ns)
+     - +0.267 / +21.850
+     - +0.343 / +21.857
+     - +0.342 / +21.858
+   * - Hold at ss, func / shift (ns)
+     - +0.253 / +0.261
+     - +0.316 / +0.273
+     - +0.316 / +0.273
+   * - Hold at ff, func / shift (ns)
+     - +0.056 / +0.054
+     - +0.083 / +0.054
+     - +0.083 / +0.054
+   * - Cells added, removed, resized, moved
+     - 0, 0, 0, 0
+     - n/a
+     - 0, 0, 0, 0
+   * - Nets routed (``nets_rerouted``)
+     - 35
+     - n/a
+     - 37 (16 of the change, 21 moved, by the stage's own count)
+   * - Wire length (um), vias
+     - 1,772,304, 262,206
+     - 1,714,605, 258,629
+     - 1,715,168, 258,679
+   * - Synthesized cells, placed cells
+     - 28,749, 32,924
+     - 28,546, 32,579
+     - 29,146, 32,579
+   * - Lines, branches covered
+     - 99.56%, 96.86%
+     - 99.56%, 96.89%
+     - 99.56%, 96.89%
+   * - Mutants caught, all / control
+     - 28 of 30 / 18 of 20
+     - 28 of 30 / 18 of 20
+     - 28 of 30 / 18 of 20
+   * - Power at tt (mW)
+     - 84.66
+     - 83.94
+     - 83.94
+   * - IR drop, worst rail
+     - 0.32%
+     - 0.32%
+     - 0.32%
+   * - clk_core skew, flops and SRAM pins (clock report)
+     - 0.622 ns
+     - 0.413 ns
+     - 0.411 ns
+   * - clk_core port windows (clock report)
+     - 3.032 to 3.369 ns
+     - 3.069 to 3.292 ns
+     - 3.069 to 3.293 ns
+   * - Antenna diodes
+     - 504
+     - 481
+     - 481
+
+Sign-off's ``clock_skew_ns``, which has no bar and counts the lockup latches
+of shift mode, reads 0.687 at the base level and 0.685 at the frame close level ns.
+
+Known limits of 1.3
+~~~~~~~~~~~~~~~~~~~
+
+* The frozen target that only the change's nets be routed is still not met:
+  the router moved 21 other nets to reach the spare pins.
+* A select that meets a restart flush waits for it, which the bench's own
+  drain bound of 16 cycles does not allow at ratio 5 and above. No case sends
+  one, and the bench is locked (verification document, Function repairs).
+* A test program that needs CS_n high between a failed transfer and the next
+  SHIFT must put a HOLD between them.
+* 481 antenna diodes, of which those on nets that need none were not counted
+  on this layout; the Gray-bus spread of 1.197 ns from shift-mode hold
+  padding; no per-net layer assignment.
+* The frame close level's synthesis for its equivalence proof gives 29,146
+  cells against the base's 28,546; the cause was not read.
+
 Release 1.2
 -----------
 

@@ -478,6 +478,44 @@ stage reached.
      - 0 (ECO, incremental)
      - 32,924 placed cells, 357,913 um2, 504 diodes
 
+   * - S19
+     - clean checkout of commit d0afee3 (repaired RTL, SRAM branch step),
+       empty home folder, then continued at 658ab0e
+     - ``make signoff`` stopped in the ports round (a top-level return when
+       no port register was late); continued, base level ``SIGNOFF PASS``,
+       vector ports 2.938 ns under the window, frame close stage stopped on
+       a met4 jog, then ``SIGNOFF FAIL`` on ``frozen`` layer met4 and, with
+       met4 allowed, ``SIGNOFF PASS``
+     - +0.075
+     - 0.00
+     - +0.052
+     - 0
+     - 0
+     - 28,546 synthesized cells
+   * - S20
+     - clean checkout of commit 92a3c1b (port leaf step), empty home folder
+     - the whole of ``make signoff``, ``--record``: base level ``SIGNOFF
+       PASS``, frame close level ``SIGNOFF FAIL`` on ``frozen`` met4 only,
+       clock report 22 of 22 on both databases, 115 minutes
+     - +0.343
+     - 0.00
+     - +0.054
+     - 0
+     - 0 (ECO, incremental)
+     - 32,579 placed cells, 481 diodes
+   * - S21
+     - clean checkout of commit 29e34a1 (release 1.3), empty home folder,
+       the release run of 1.3
+     - the whole of ``make signoff`` in one uninterrupted run, ``--record``,
+       ``SIGNOFF PASS`` at both levels, every project check passed, exit
+       status 0, 104 minutes; databases with S20's checksums
+     - +0.342
+     - 0.00
+     - +0.054
+     - 0
+     - 0 (ECO, incremental)
+     - 32,579 placed cells, 481 diodes
+
 CI1 is the continuous-integration script run on a clean clone of commit
 46c0b0b with an empty home folder: lock, design, bench and mutants in 213 s
 beside the flow through placement in 884 s (synthesis again 28,727 cells,
@@ -510,7 +548,8 @@ the restart's flow settings: 14 of 14 passed in 10 minutes. CI16 ran it on
 commit bc421f9, release 1.1's records: 14 of 14 passed in 6 minutes. CI17 ran it on
 commit 28a9152, with the frame close change's patched copy and its bench
 added: 17 of 17 passed in 7 minutes (its bench 14 s). CI18 ran it on
-commit 1c27eec, release 1.2's records: 17 of 17 passed.
+commit 1c27eec, release 1.2's records: 17 of 17 passed. CI19 ran it on
+commit 29e34a1, release 1.3: 17 of 17 passed.
 
 The RTL was frozen at commit efdce62, the RTL of every run from P3 on. The
 reports of S1 call for no RTL change: the setup misses and the clock skew
@@ -548,7 +587,8 @@ run of 1.1, and S11 to S15 the whole runs before and beside it, recorded in
 S16)"; their WNS, TNS and hold figures are sign-off's. F1 to F4, T1, S17 and S18 are recorded in "Frame close: the metal-only
 change of release 1.2"; S18 is the release run of 1.2; S17 built the change before its model and bench
 patch was in, and its base level repeated S16 (the same final database
-checksum).
+checksum). S19 to S21 are recorded in "Function repairs and the SRAM clock branch";
+S21 is the release run of 1.3.
 
 The records beside this table are "First placement (P1 to P3)", "First
 clock tree (C1)", "The project's own checks on C1 and their bad inputs",
