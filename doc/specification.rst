@@ -225,8 +225,8 @@ cycle in which it sets ``fail``, so that a failed WAIT or a VOID closes an open
 SPI frame and the idle vectors after it show CS_n 1. The clear takes
 priority over the set by a SHIFT's bus cycle, as the clear after a SHIFT with
 ``end`` does, and the two never meet in one cycle, since ``fail`` comes only
-from a WAIT or a VOID. Release 1.1 left the frame open. The change was made as
-a metal-only ECO on release 1.1's routed database: a spare ``mux2_2`` beside
+from a WAIT or a VOID. Release 1.1 left the frame open. The change is made as
+a metal-only ECO on the base level's routed database: a spare ``mux2_2`` beside
 each expander sits ahead of ``frame_open``'s functional D pin, with its select
 on ``fail``'s next state and its other input tied low.
 

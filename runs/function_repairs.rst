@@ -210,10 +210,12 @@ minutes, exit status 0. Both final databases have S20's checksums.
      - 28/30, 18/20, 99.56%, 96.86%
      - 28/30, 18/20, 99.56%, 96.89%
 
-Not run on S21: ``signoff run --release``, the antenna survey (so the
-diodes on nets that need none were not counted), ``make check-faults``
-(its new clock report inputs were run on the placed tree of the repaired
-RTL, see above) and mutants with ``--seed 2``. The frame close level's
+After S21, ``make check-faults`` on its base database passed 9 of 9: the
+combined late SRAM and capture clocks failed on ``rclk1, capture registers``
+with the listed skew item OPEN at 1.236 ns, and the late SRAM clock against
+a list up to 0.6 ns failed past the figure. Not run on S21: ``signoff run
+--release``, the antenna survey (so the diodes on nets that need none were
+not counted) and mutants with ``--seed 2``. The frame close level's
 synthesis for its equivalence proof gives 29,146 cells against the base's
 28,546; the cause was not read. CI19, on commit 29e34a1 from a clean clone
 with an empty home folder, passed 17 of 17.
