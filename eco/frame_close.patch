@@ -211,7 +211,18 @@ place of repairs and carries the repairs run's sequences too, since a bench hold
      return case
  
  
-@@ -1394,8 +1414,172 @@
+@@ -1385,8 +1405,8 @@
+ 
+ # Highest ratio at which the bench follows an idle lane's restart flush under a select: it lets such
+ # a flush start anywhere in about 90 cycles, and beyond these ratios it keeps more than its 64 timing
+-# candidates for it.
+-IDLE_FLUSH_MAX = {pm.JTAG: 64, pm.SPI: 64, pm.PARALLEL: 16, pm.I2C: 16}
++# candidates for it. The frame state makes more candidates here than in the base bench.
++IDLE_FLUSH_MAX = {pm.JTAG: 13, pm.SPI: 13, pm.PARALLEL: 10, pm.I2C: 10}
+ 
+ 
+ def flush_select(case):
+@@ -1440,8 +1460,172 @@
      case.quiet(10)
  
  
@@ -386,7 +397,7 @@ place of repairs and carries the repairs run's sequences too, since a bench hold
      stale_ready(case)
      restart_queue(case)
      flush_select(case)
-@@ -1414,7 +1598,7 @@
+@@ -1460,7 +1644,7 @@
      "extremes": case_extremes,
      "mix_a": lambda: case_mix("mix_a", 101),
      "mix_b": lambda: case_mix("mix_b", 202),
@@ -395,7 +406,7 @@ place of repairs and carries the repairs run's sequences too, since a bench hold
  }
  
  
-@@ -1423,7 +1607,8 @@
+@@ -1469,7 +1653,8 @@
      for name in names or CASE_BUILDERS:
          case = CASE_BUILDERS[name]()
          either = [r for r in case.model.records
@@ -651,7 +662,7 @@ place of repairs and carries the repairs run's sequences too, since a bench hold
          end
          check_index[lane]++;
        end
-@@ -1824,6 +1892,7 @@
+@@ -1828,6 +1896,7 @@
      $display("%0d beats taken, desc_ready low in %0d cycles", beats_taken, ready_low_cycles);
      $display("polls %0d (ready %0d), waits failed %0d, capture resets %0d, cpl latency %0d to %0d, vec_valid after %0d",
               polls_total, polls_ready, waits_failed, restarts_seen, cpl_lat_min, cpl_lat_max, vec_valid_delay);
@@ -659,7 +670,7 @@ place of repairs and carries the repairs run's sequences too, since a bench hold
      if ((flags & 1) != 0) begin
        if (fill_start == NEVER) begin
          error("workload: the four lanes never ran together");
-@@ -1936,6 +2005,8 @@
+@@ -1940,6 +2009,8 @@
      polls_ready = 0;
      polls_total = 0;
      waits_failed = 0;

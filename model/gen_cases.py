@@ -1353,7 +1353,7 @@ def restart_queue(case):
     case.quiet(10)
 
 
-def flush_trial(case, lane, pin, change, before, after):
+def flush_trial(case, lane, pin, change, before, after, kind=pm.WAIT_LEVEL):
     """A select, accepted with nothing outstanding, that would come into force during a restart flush."""
     case.select(before)
     case.quiet(8)
@@ -1363,8 +1363,30 @@ def flush_trial(case, lane, pin, change, before, after):
     case.cap_reset(lane, 2, 3, running=True, off_assert=5100, off_deassert=1700)
     case.idle(19 + change)
     case.select(after)
-    case.wait(lane, pm.WAIT_LEVEL, pin, 1, (pm.DEVICE_FROM_POLL, 1))
+    case.wait(lane, kind, 0 if kind == pm.WAIT_STRETCH else pin, 1, (pm.DEVICE_FROM_POLL, 1))
     case.quiet(8)
+
+
+def flush_trial_paused(case, lane, pin, ratio, change, before, after, kind):
+    """As flush_trial, with the lane's WAIT paused by the restart and ended by its limit before the flush."""
+    case.select(before)
+    case.quiet(8)
+
+    # Counted from here, the WAIT's first poll is at the port from cycle 5 and rst_capN_n is low from
+    # cycle 8 to 2 * ratio + 32, so the flush starts in cycle 2 * ratio + 54. The WAIT's limit of
+    # 2 * ratio + 20 ends it in the restart, before the select.
+    case.wait(lane, kind, 0 if kind == pm.WAIT_STRETCH else pin, 1, (pm.DEVICE_NEVER, 0))
+    case.cap_reset(lane, 8, 2 * ratio + 24, running=True, off_assert=5100, off_deassert=1700)
+    case.idle(2 * ratio + 46 + change)
+    case.select(after)
+    case.wait(lane, kind, 0 if kind == pm.WAIT_STRETCH else pin, 1, (pm.DEVICE_FROM_POLL, 0))
+    case.quiet(8)
+
+
+# Highest ratio at which the bench follows an idle lane's restart flush under a select: it lets such
+# a flush start anywhere in about 90 cycles, and beyond these ratios it keeps more than its 64 timing
+# candidates for it.
+IDLE_FLUSH_MAX = {pm.JTAG: 64, pm.SPI: 64, pm.PARALLEL: 16, pm.I2C: 16}
 
 
 def flush_select(case):
@@ -1374,23 +1396,47 @@ def flush_select(case):
     for lane in range(4):
         case.pe(lane, 105.0, 1.5)
 
-    # Strobe in phase 0 under set 1 and in the last phase under set 2
+    # Strobe in phase 0 under set 1 and in the last phase under set 2, at every ratio
     case.tset(1, [pm.lane_timing(0, 1, 0, 0)] * 4)
-    case.tset(2, [pm.lane_timing(5, 3, 1, 0)] * 4)
+    case.tset(2, [pm.lane_timing(127, 3, 1, 0)] * 4)
     setups = [(pm.JTAG, 2, 3), (pm.SPI, 3, 2), (pm.PARALLEL, 2, 5), (pm.I2C, 3, 5)]
     for lane, (protocol, ratio, _) in enumerate(setups):
         case.config(lane, protocol, ratio, 900)
     case.quiet(4)
 
-    # Set 1 to set 2 across the first flush bus cycle, then set 2 to set 1 across the second. A set
-    # that changed inside the first would give it two strobes, and inside the second no strobe or
-    # two strobes a cycle apart. Ratios stay at 2 and 3. A select waits for the flush, and from
-    # ratio 5 on that is longer than the 16 cycles that the testbench allows a drain.
+    # Set 1 to set 2 across the first flush bus cycle, then set 2 to set 1 across the second, in
+    # every cycle at ratios 2 and 3. A set that changed inside the first would give it two strobes,
+    # and inside the second no strobe or two strobes a cycle apart.
     for lane, (protocol, ratio, pin) in enumerate(setups):
         for change in range(ratio + 1):
             flush_trial(case, lane, pin, change, 1, 2)
         for change in range(ratio, 2 * ratio + 1):
             flush_trial(case, lane, pin, change, 2, 1)
+
+    # Ratios 5 to 80 on every lane. Each flush bus cycle is met by a select due just before it (6
+    # cycles before is the earliest that waits, 7 the latest that does not), in its first two cycles,
+    # in its middle and in its last cycle, and after the flush. The WAIT behind the select moves the
+    # clock pin, since the bench cannot tell a flush strobe from a poll that shows only idle vectors
+    # where a flush may start over a wider span than a bus cycle. Every ratio runs with the lane
+    # paused in a WAIT when the restart begins, and up to IDLE_FLUSH_MAX also with the lane idle.
+    ratios = [(5, 6, 9, 17, 40, 64, 80), (5, 7, 12, 24, 55, 72, 80),
+              (5, 8, 13, 16, 31, 47, 79, 80), (5, 10, 14, 16, 20, 36, 66, 80)]
+    kinds = (pm.WAIT_STRETCH, pm.WAIT_RETURNED, pm.WAIT_RETURNED, pm.WAIT_RETURNED)
+    for lane, (protocol, _, pin) in enumerate(setups):
+        idle_max = IDLE_FLUSH_MAX[protocol]
+        for ratio in ratios[lane]:
+            changes = sorted({-7, -6, -1, 0, 1, ratio // 2, ratio - 1,
+                              ratio, ratio + 1, ratio + ratio // 2, 2 * ratio - 1, 2 * ratio})
+            sets = [(change, (1, 2) if change < ratio else (2, 1)) for change in changes]
+            if ratio <= idle_max:
+                case.config(lane, protocol, ratio, 900)
+                case.quiet(4)
+                for change, (before, after) in sets:
+                    flush_trial(case, lane, pin, change, before, after, kinds[lane])
+            case.config(lane, protocol, ratio, 2 * ratio + 20)
+            case.quiet(4)
+            for change, (before, after) in sets:
+                flush_trial_paused(case, lane, pin, ratio, change, before, after, kinds[lane])
     case.quiet(10)
 
 

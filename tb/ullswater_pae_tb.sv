@@ -1370,6 +1370,7 @@ module ullswater_pae_tb;
   // completed, which it may rise with
   task automatic drain_step(int t, logic ready);
     int done;
+    int bound;
     if (drain_acc.size() > 0 && drain_rise != NEVER && t > drain_rise) begin
       done = drain_done(0);
       if (done == NEVER || done > drain_rise)
@@ -1393,7 +1394,10 @@ module ullswater_pae_tb;
       drain_rise = t;
     end else if (!ready) begin
       done = drain_done(0);
-      if (done != NEVER && t > done + 16 && t > drain_acc[0] + 16) begin
+      // A select also waits for the capture restart flushes near it (interface, Drain): two bus cycles of up to
+      // ratio 80 on each lane, and the bus cycle that a lane finishes as its restart begins
+      bound = (drain_is_select[0] != 0) ? 16 + 4 * (2 * 80 + 6) + 80 : 16;
+      if (done != NEVER && t > done + bound && t > drain_acc[0] + bound) begin
         error($sformatf("drain of the beat accepted at %0d does not finish (lanes drained at %0d)",
                         drain_acc[0], done));
         void'(drain_acc.pop_front());
