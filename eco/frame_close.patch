@@ -214,7 +214,7 @@ place of repairs and carries the repairs run's sequences too, since a bench hold
 @@ -1385,8 +1405,8 @@
  
  # Highest ratio at which the bench follows an idle lane's restart flush under a select: it lets such
- # a flush start anywhere in about 90 cycles, and beyond these ratios it keeps more than its 64 timing
+ # a flush start anywhere in about 95 cycles, and beyond these ratios it keeps more than its 64 timing
 -# candidates for it.
 -IDLE_FLUSH_MAX = {pm.JTAG: 64, pm.SPI: 64, pm.PARALLEL: 16, pm.I2C: 16}
 +# candidates for it. The frame state makes more candidates here than in the base bench.
