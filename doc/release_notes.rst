@@ -125,9 +125,6 @@ Known limits of 1.3
 
 * The frozen target that only the change's nets be routed is still not met:
   the router moved 21 other nets to reach the spare pins.
-* A select that meets a restart flush waits for it, which the bench's own
-  drain bound of 16 cycles does not allow at ratio 5 and above. No case sends
-  one, and the bench is locked (verification document, Function repairs).
 * A test program that needs CS_n high between a failed transfer and the next
   SHIFT must put a HOLD between them.
 * 481 antenna diodes, of which those on nets that need none were not counted

@@ -495,13 +495,34 @@ Function repairs
 The twelfth run of the base bench, ``repairs``, covers the three faults of
 design review J1 to J3 on every lane: WAITs of limit 2 behind an earlier
 WAIT's releases, descriptors queued into a capture restart, and selects
-swept across every cycle of a restart flush in both directions (run record
-"Function repairs and the SRAM clock branch"). Release 1.2's RTL fails it,
-and the mended RTL with any one of the three fixes taken out fails it in
-that fix's sequence. In the frame close level's patched copy, ``frame_close``
-takes the twelfth run and carries the same sequences. In run S21 the mutant
-check caught 28 of 30 and 18 of 20 in control logic at both levels, and
-coverage reached 99.56% of lines and 96.89% of branches.
+that meet a restart flush (run record "Function repairs and the SRAM clock
+branch"). ``flush_select`` changes the set between one whose strobe is in
+phase 0 and one whose strobe is in the last phase, so that a change inside a
+flush bus cycle gives it two strobes or none:
+
+* at ratios 2 and 3, a select that would come into force in every cycle of
+  the flush, in both directions, with the lane idle;
+* at ratios 5 to 80 on every lane (JTAG 5, 6, 9, 17, 40, 64 and 80; SPI 5,
+  7, 12, 24, 55, 72 and 80; PARALLEL 5, 8, 13, 16, 31, 47, 79 and 80; I2C 5,
+  10, 14, 16, 20, 36, 66 and 80), a select that would come into force 7, 6
+  and 1 cycles before the flush, in the first, second, middle and last cycle
+  of each flush bus cycle, and in the cycle after the flush. At each ratio
+  the lane is paused in a WAIT whose limit ends in the restart, and up to
+  ratio 64 on JTAG and SPI and ratio 16 on PARALLEL and I2C it is also idle
+  (13 and 10 in the frame close level's copy). A WAIT that moves the
+  clock pin follows each select.
+
+The run has 1,565 records and 125,483 cycles; ``make bench`` and ``make
+frame-close-bench`` pass 19 of 19 (run record, section "Selects at ratios 5
+to 80"). Release 1.2's RTL
+fails it at cycle 209, and the mended RTL with any one of the three fixes
+taken out fails it in that fix's sequence. A select held only through the
+first 6 cycles of a flush (a hand-made mutant in a scratch copy) passes the
+ratio 2 and 3 part and fails the run at cycle 8,194 and ``frame_close`` at
+cycle 13,421. In the frame close level's patched copy, ``frame_close`` takes
+the twelfth run and carries the same sequences. In run S21 the mutant check
+caught 28 of 30 and 18 of 20 in control logic at both levels, and coverage
+reached 99.56% of lines and 96.89% of branches.
 
 Writing these sequences showed where the bench is loose, and these points
 stand:
@@ -518,13 +539,17 @@ stand:
   its idle level looks like a stopped lane apart from its strobe, so a
   missing strobe on the poll in progress is seen only with returned or
   stretch polls, which ``restart_queue`` uses.
-* The bench allows a drain to end at most 16 cycles after the lanes have
-  drained (table below). A select that meets a flush now waits for it, up to
-  two bus cycles, so at ratio 5 and above such a select fails the bench
-  although the interface document (Drain) allows it, for example ``drain of
-  the beat accepted at 69 does not finish`` at ratio 8. No case sends one,
-  so ``flush_select`` keeps to ratios 2 and 3. The bench is a locked file
-  (``signoff lock``), so its bound stays.
+* It lets an idle lane's flush start anywhere in about 95 cycles. Under a
+  select that meets that flush it keeps more than its 64 timing candidates
+  and stops with ``more than 64 timing candidates (test case fault)`` from
+  ratio 65 on JTAG and SPI and from ratio 17 on PARALLEL and I2C (from 14
+  and 11 in the frame close level's copy), for example on lane 0 at ratio
+  80 with the select due 7 cycles before the flush. A WAIT whose polls show
+  only idle vectors right after such a flush makes it stop with ``strobe
+  is ambiguous for the bench (test case fault)``, on lane 0 at ratio 17.
+  ``flush_select`` therefore follows each select with a WAIT that moves the
+  clock pin and runs the idle lane only up to those ratios; with the lane
+  paused the bench knows when the lane stopped and follows every ratio.
 * The patched bench of the frame close level still accepts a WAIT that
   shows no poll when it starts as a restart begins, which the mended RTL no
   longer does.
@@ -562,7 +587,8 @@ tight enough to catch a lost or stuck descriptor.
    * - ``cpl_credit`` against the descriptor's last vector at the port
      - 2 cycles before to 4 cycles after
    * - Rise of ``desc_ready`` after a drain's last completion
-     - within 16 cycles
+     - within 16 cycles, and after a select's within 760 cycles
+       (16 + 4 x (2 x 80 + 6) + 80), for the flushes that it waits for
    * - ``desc_ready`` low outside drains, with no scoreboard entry
        outstanding
      - at most 3 cycles

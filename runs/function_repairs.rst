@@ -219,3 +219,68 @@ not counted) and mutants with ``--seed 2``. The frame close level's
 synthesis for its equivalence proof gives 29,146 cells against the base's
 28,546; the cause was not read. CI19, on commit 29e34a1 from a clean clone
 with an empty home folder, passed 17 of 17.
+
+Selects at ratios 5 to 80
+-------------------------
+
+The locked testbench now lets a select's drain end up to 16 + 4 x (2 x 80 +
+6) + 80 = 760 cycles after the lanes have drained, for the flushes that it
+waits for; every other drain keeps its 16 cycles. Commit 54fad3e copies it
+into ``tb/`` and extends ``flush_select`` to ratios 5 to 80 on every lane.
+No RTL, constraint or flow file changed, and no layout run was made.
+
+First attempt, the ratio 2 and 3 trial (lane idle, a level WAIT behind the
+select) at ratios 5 to 80: on lane 0 (JTAG) at ratio 17 the bench stopped
+with ``BENCH ERROR cycle 9069: lane 0 strobe is ambiguous for the bench
+(test case fault)``. Its two remaining candidates were the second flush bus
+cycle and the second poll of the WAIT after an earlier flush, whose vectors
+are the same idle vectors with a strobe. With a WAIT that moves the clock pin
+(stretch on JTAG, returned clock on the others) that point passed, and the
+bench stopped on lane 0 at ratio 80 with ``more than 64 timing candidates
+(test case fault)``, with the select due 7 cycles before the flush, so that
+the set whose strobe is in the last phase was in force through it.
+
+Single-ratio cases (scratch copies, the bench built by ``signoff``'s own
+command line) found where the bench follows an idle lane: up to ratio 64 on
+JTAG and SPI and up to 16 on PARALLEL and I2C, and in the frame close level's
+patched bench up to 13 and 10. Beyond those it stops with ``more than 64
+timing candidates (test case fault)`` at the first trial. It lets an idle
+lane's flush start anywhere from 16 cycles after the release to 115 cycles
+after the fall, and keeps a candidate for every start whose strobe has not
+yet shown; on PARALLEL and I2C four candidates that differ only in fields
+that the idle vectors do not show stand for each start. With the lane paused
+in a WAIT whose limit ends in the restart, the bench knows when the lane
+stopped, lets the flush start only within 16 to 30 cycles of the release,
+and passed every ratio from 5 to 80 on every lane in both benches.
+
+So ``flush_select`` runs, at each ratio of each lane, the paused trials, and
+the idle trials up to those ratios, each with the select due 7, 6 and 1
+cycles before the flush, in the first, second, middle and last cycle of each
+flush bus cycle and after the flush.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Input, at commit 54fad3e
+     - Result
+   * - ``make bench``
+     - ``bench 19 of 19 items passed``; ``repairs`` 1,565 records,
+       125,483 cycles, 628 capture resets
+   * - ``make frame-close-bench``
+     - ``bench 19 of 19 items passed``; ``frame_close`` 2,146 records,
+       112,139 cycles
+   * - release 1.2's RTL (28a9152), ``repairs``
+     - ``BENCH ERROR cycle 209: lane 0 descriptor 6: cpl_fail 0 disagrees
+       with its vectors``
+   * - select hold taken out of the ingress, ``repairs``
+     - ``BENCH ERROR cycle 3447: bench pin electronics of lane 0 cannot
+       answer a strobe within 108 ns``, as before the extension
+   * - select held only through the first 6 flush cycles (mutant of the
+       deskew's ``flush_near``), ``repairs`` before the extension
+     - ``BENCH PASS``
+   * - the same mutant, ``repairs`` and ``frame_close``
+     - ``BENCH ERROR cycle 8194: lane 0 vector mismatch``, and cycle 13421
+
+The mutant runs used scratch copies of the RTL with the bench compiled by
+``signoff``'s own Verilator command line; they are not kept.

@@ -78,8 +78,10 @@ each SRAM at its Liberty power plus 4 mW (specification, Power).
 
 - The frame close change moved 21 nets beside it, against the target that
   only its own nets be routed.
-- A select that meets a restart flush waits for it, which the locked bench's
-  16-cycle drain bound does not allow at ratio 5 and above; no case sends one.
+- The locked bench follows an idle lane's restart flush under a select only
+  up to ratio 64 on JTAG and SPI and 16 on PARALLEL and I2C (13 and 10 in the
+  frame close copy); at every ratio up to 80, selects meet the flush of a
+  lane paused in a WAIT (verification document, Function repairs).
 - A SHIFT right behind a failed descriptor shows no cycle of CS_n high.
 - Unneeded antenna diodes were not counted on this layout (193 of 504 in
   release 1.1), and hold padding from the shift-mode repair keeps the
