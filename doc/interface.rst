@@ -298,8 +298,8 @@ at the port, so every flush runs under one set. When a restart begins, a
 select whose ``desc_ready`` would be 1 again in the fifth cycle after
 ``rst_capN_n`` falls or later also waits for the bus cycle that lane N
 finishes. ``desc_ready`` is then 1 again in the cycle in which that bus
-cycle's last vector is at the port, or in the sixth cycle after the fall if
-the lane has none in progress.
+cycle's last vector is at the port or in the sixth cycle after the fall,
+whichever is later.
 
 Ordering rules
 ~~~~~~~~~~~~~~
@@ -498,7 +498,8 @@ again:
    cycles runs its first bus cycle, and then pauses like one in progress if
    it has more. A one-cycle descriptor (CONFIG, VOID, HOLD of length 0) runs
    entirely, and a longer HOLD shows its idle vectors up to the sixth cycle
-   and then pauses. A WAIT in progress, including one that started in those
+   and then pauses, unless its last cycle is the seventh, in which it
+   completes. A WAIT in progress, including one that started in those
    6 cycles, keeps counting its limit and may end by it during the restart,
    completing with ``cpl_fail``. A WAIT that is still queued does not count.
 2. 16 cycles after the lane's core half is out of reset, the engine releases
@@ -510,7 +511,9 @@ again:
    that the lane finished, whichever is later.
 4. From the next bus cycle on, strobes are recorded and samples paired again.
    A descriptor paused in progress goes on in the cycle after the last flush
-   vector, and the descriptors queued behind it follow with no gap. If none
+   vector, and the descriptors queued behind it follow with no gap, unless it
+   ends in the last flush cycle or the one after, when the next one's first
+   vector is 3 cycles after its last vector. If none
    was in progress, the first queued descriptor's first vector is at the port
    3 cycles after the last flush vector, unless its head-to-vector latency
    (see Fixed latencies) puts it later.
@@ -532,11 +535,9 @@ Fixed latencies
      - From, to
      - Limit
    * - head to vector
-     - head instant (acceptance cycle + 3, and one cycle later for each
-       cycle in which ``desc_ready`` is 0 right after the acceptance or an
-       earlier beat waits for free scoreboard entries) of a descriptor that
-       arrives at an idle, running, unblocked lane with an empty queue, to
-       its first vector at the port
+     - head instant (acceptance cycle + 3) of a descriptor that arrives at
+       an idle, running, unblocked lane with an empty queue, to its first
+       vector at the port
      - at most 9 cycles
    * - ready to resume
      - a ready instant, to the next descriptor's first vector at the port,
@@ -547,15 +548,20 @@ Fixed latencies
      - one cycle
 
 The lane is idle when it shows idle vectors with no descriptor in progress,
-and running when no capture restart is under way. A descriptor that finds its
-lane idle and running, with nothing queued ahead of it, goes straight into
-the lane's head buffer and is at the port exactly 5 cycles after its head
-instant. A beat with ``dep_valid`` set, or under an ordering rule that names
-a lane with a descriptor whose ``cpl_credit`` pulse has not come by the cycle
-after the acceptance, waits one cycle for each of its scoreboard entries and
-takes 6 with one entry and a cycle more for each further one, even when no
-entry is made. Through the SRAM, behind other descriptors, the
-limit of 9 applies.
+and running when no capture restart is under way. The exact figures that follow
+hold for a beat accepted after four cycles in which no other beat was
+accepted, apart from a drain beat that has taken effect. Such a descriptor
+that finds its lane idle and running, with nothing queued ahead of it, goes
+straight into the lane's head buffer and is at the port exactly 5 cycles
+after its head instant. A beat with ``dep_valid`` set, or under an ordering
+rule that names a lane with a descriptor whose ``cpl_credit`` pulse has not
+come by the cycle after the acceptance, waits one cycle for each of its
+scoreboard entries and takes 6 with one entry and a cycle more for each
+further one, even when no entry is made. A further entry whose target's
+``cpl_credit`` pulse comes before the entry is made, for the second entry 3
+or 4 cycles after the acceptance, is dropped and adds no cycle. For other
+beats, and through the SRAM behind other descriptors, the limit of 9
+applies.
 
 Resets
 ------
