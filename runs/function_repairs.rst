@@ -270,6 +270,9 @@ flush bus cycle and after the flush.
    * - ``make frame-close-bench``
      - ``bench 19 of 19 items passed``; ``frame_close`` 2,146 records,
        112,139 cycles
+   * - ``make function`` and ``make coverage`` at commit 9e5e076
+     - mutants 28 of 30 and 18 of 20 in control logic, lines 99.56%,
+       branches 96.89%, as in S21
    * - release 1.2's RTL (28a9152), ``repairs``
      - ``BENCH ERROR cycle 209: lane 0 descriptor 6: cpl_fail 0 disagrees
        with its vectors``

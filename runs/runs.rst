@@ -549,7 +549,9 @@ commit bc421f9, release 1.1's records: 14 of 14 passed in 6 minutes. CI17 ran it
 commit 28a9152, with the frame close change's patched copy and its bench
 added: 17 of 17 passed in 7 minutes (its bench 14 s). CI18 ran it on
 commit 1c27eec, release 1.2's records: 17 of 17 passed. CI19 ran it on
-commit 29e34a1, release 1.3: 17 of 17 passed.
+commit 29e34a1, release 1.3: 17 of 17 passed. CI20 ran it on commit
+9e5e076, the bench extended to ratios 5 to 80: 17 of 17 passed in about 7
+minutes.
 
 The RTL was frozen at commit efdce62, the RTL of every run from P3 on. The
 reports of S1 call for no RTL change: the setup misses and the clock skew
