@@ -514,9 +514,8 @@ flush bus cycle gives it two strobes or none:
 
 The run has 1,565 records and 125,483 cycles; ``make bench`` and ``make
 frame-close-bench`` pass 19 of 19 (run record, section "Selects at ratios 5
-to 80"). Release 1.2's RTL
-fails it at cycle 209, and the mended RTL with any one of the three fixes
-taken out fails it in that fix's sequence. A select held only through the
+to 80"). Release 1.2's RTL fails it at cycle 209, and the mended RTL with
+any one of the three fixes taken out fails it in that fix's sequence. A select held only through the
 first 6 cycles of a flush (a hand-made mutant in a scratch copy) passes the
 ratio 2 and 3 part and fails the run at cycle 8,194 and ``frame_close`` at
 cycle 13,421. In the frame close level's patched copy, ``frame_close`` takes
