@@ -169,8 +169,10 @@ names only descriptors among the last 2048 of a lane, so this is exact.
 A dependency may name the descriptor's own lane. It makes an entry like any
 other, so a descriptor that depends on the one right before it in its lane
 starts up to 4 cycles after that one's last vector instead of right behind
-it. A descriptor with any other dependency starts up to 5 cycles after its
-target's last vector, unless its lane holds it longer.
+it, or 5 if that one completes while the descriptor itself waits in the
+ingress for a free scoreboard entry. A descriptor with any other dependency
+starts up to 5 cycles after its target's last vector, unless its lane holds
+it longer.
 
 Descriptor word
 ~~~~~~~~~~~~~~~
@@ -535,9 +537,14 @@ Fixed latencies
      - From, to
      - Limit
    * - head to vector
-     - head instant (acceptance cycle + 3) of a descriptor that arrives at
-       an idle, running, unblocked lane with an empty queue, to its first
-       vector at the port
+     - head instant (acceptance cycle + 3, and one cycle later for each
+       cycle in which ``desc_ready`` is 0 right after the acceptance, an
+       earlier beat waits for free scoreboard entries, or an earlier beat
+       has more than one entry left to make while this beat has
+       ``dep_valid`` set or is under an ordering rule that names a lane with
+       a descriptor whose ``cpl_credit`` pulse has not come by that cycle)
+       of a descriptor that arrives at an idle, running, unblocked lane with
+       an empty queue, to its first vector at the port
      - at most 9 cycles
    * - ready to resume
      - a ready instant, to the next descriptor's first vector at the port,
@@ -548,20 +555,18 @@ Fixed latencies
      - one cycle
 
 The lane is idle when it shows idle vectors with no descriptor in progress,
-and running when no capture restart is under way. The exact figures that follow
-hold for a beat accepted after four cycles in which no other beat was
-accepted, apart from a drain beat that has taken effect. Such a descriptor
-that finds its lane idle and running, with nothing queued ahead of it, goes
-straight into the lane's head buffer and is at the port exactly 5 cycles
-after its head instant. A beat with ``dep_valid`` set, or under an ordering
-rule that names a lane with a descriptor whose ``cpl_credit`` pulse has not
-come by the cycle after the acceptance, waits one cycle for each of its
+and running when no capture restart is under way. A descriptor that finds
+its lane idle and running, with nothing queued ahead of it, goes straight
+into the lane's head buffer and is at the port exactly 5 cycles after its
+head instant. A beat with ``dep_valid`` set, or under an ordering rule that
+names a lane with a descriptor whose ``cpl_credit`` pulse has not come by
+the second cycle before its head instant, waits one cycle for each of its
 scoreboard entries and takes 6 with one entry and a cycle more for each
-further one, even when no entry is made. A further entry whose target's
-``cpl_credit`` pulse comes before the entry is made, for the second entry 3
-or 4 cycles after the acceptance, is dropped and adds no cycle. For other
-beats, and through the SRAM behind other descriptors, the limit of 9
-applies.
+further one, even when no entry is made, unless it waits for free scoreboard
+entries itself. A further entry whose target's ``cpl_credit`` pulse comes
+before the entry is made, for the second entry in the head instant, is
+dropped and adds no cycle. Through the SRAM behind other descriptors, the
+limit of 9 applies.
 
 Resets
 ------
