@@ -287,3 +287,100 @@ flush bus cycle and after the flush.
 
 The mutant runs used scratch copies of the RTL with the bench compiled by
 ``signoff``'s own Verilator command line; they are not kept.
+
+Head to vector behind other beats
+---------------------------------
+
+Commit 4dee979 brings the interface document's head-to-vector row, the
+paragraph under Fixed latencies and the Lane beat sentence on a dependency
+on the lane's previous descriptor to what release 1.3's RTL does when
+earlier beats hold a beat in the ingress. No RTL, bench, case, constraint or
+flow file changed, and no layout run was made.
+
+The inputs were scratch cases written with the case generator's ``Case``
+class and run at commit 0d0bf2d on a copy of the locked bench built by
+``signoff``'s own Verilator command line. The copy prints each beat's
+acceptance cycle, the ingress's state in every cycle (``desc_ready``, entry
+stage waiting for free entries, entries left, beats leaving the skid buffer,
+words to the queues) and the four lanes' vectors, and runs on after an
+error. Neither the cases nor the copy is kept. Every lane runs PARALLEL at
+ratio 2, the scoreboard depth is 48 and cycles count ``clk_core`` edges of
+one run. In the table, head instant means the document's new definition.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Input
+     - Result
+   * - A lane 2 SHIFT without a dependency accepted in cycle 182, while the
+       49th dependent lane 1 HOLD waits for a free entry behind 48 others
+     - First vector in cycle 495; the earlier beat waited in 305 cycles after
+       the acceptance, so the head instant is 490 and the figure 5. The
+       locked bench stops with ``BENCH ERROR cycle 190: lane 2 head to
+       vector: record 55, accepted at cycle 182 into an idle lane, misses
+       its cycle``
+   * - Ordering rule lane 1 on lanes 0 and 3; two lane 1 SHIFTs with three
+       entries each accepted in cycles 87 and 88; a lane 2 SHIFT with a
+       dependency on its completed predecessor in cycle 89
+     - ``desc_ready`` 0 in 90 and 91, the second SHIFT's entries hold it
+       two more cycles, head instant 96, first vector 102 (6); bench passes
+   * - The same with one lane 1 SHIFT, the lane 2 SHIFT accepted right
+       after it in cycle 213 with ``desc_ready`` staying 1
+     - Two cycles behind the three entries, head instant 218, first vector
+       224 (6). The locked bench stops with ``BENCH ERROR cycle 222: lane 2
+       head to vector: record 11, accepted at cycle 213 into an idle lane,
+       misses its cycle``
+   * - A lane 2 SHIFT with a dependency on its completed predecessor,
+       accepted in cycle 2187 right after 61 cycles of ``desc_ready`` 0,
+       in which a lane 1 HOLD waited for free entries with two lane 3
+       SHIFTs of two entries each behind it; ``desc_ready`` 0 again in 2188
+     - First vector 2198. Acceptance + 3 + 1 with the four-cycle rule of
+       the previous text gives 2197; the last lane 3 SHIFT still had two
+       entries left in one cycle, so the head instant is 2192 and the
+       figure 6
+   * - Scoreboard full on lane 1's waits; lane 2 SHIFT S1 of 16 bus cycles,
+       then S2 depending on S1, which waits for a free entry until S1
+       completes
+     - S1's last vector 215, S2's first 220 (5). The locked bench stops
+       with ``BENCH ERROR cycle 219: lane 2 vector mismatch``, expecting 4
+   * - Rule lane 2 on lanes 0 and 1, whose HOLDs complete in the same
+       cycle; a lane 2 SHIFT with a dependency on its completed predecessor,
+       the pulses from 7 cycles after its acceptance to 2 cycles before it
+     - Pulses 4 cycles after the acceptance, one after the head instant: 7
+       cycles, since the second entry is dropped in the cycle in which it
+       is due and still takes that cycle. Pulses 3 cycles after, in the
+       head instant: 6, the second entry dropped before it is due
+   * - A lane 2 SHIFT depending on a lane 3 HOLD while the scoreboard is
+       full, the HOLD's length stepped over 22 values around the cycle in
+       which free entries come
+     - 19 inputs ended the wait by the target's completion: first vector 6
+       cycles after its ``cpl_credit`` pulse. 3 ended it by free entries
+       and started 5 cycles after the pulse
+   * - Four random runs of 1,504 to 4,629 beats, rules changed every 150
+       beats, three of them with bursts of 30 to 55 waiters on long HOLDs
+     - 1,679 SHIFTs without entries found their lane idle: all exactly 5
+       after the head instant (42 of them held by ``desc_ready`` 0 or a
+       waiting beat). 2,466 with ``dep_valid`` or under a rule: 1,621
+       exactly 5 plus their entry cycles, at least one, after the head
+       instant (33 held by ``desc_ready`` 0 or an earlier beat's entries),
+       845 started 5 cycles after the last pulse of a target still
+       outstanding
+
+In the random runs a lane counted as idle when its previous descriptor's
+``cpl_credit`` pulse came at least two cycles before the word reached the
+queue, and each beat's entry cycles were read from the ingress, not worked
+out from the document's rule. The bench copy reported a test case fault
+(more than 64 timing candidates) early in three of these runs and ran on;
+the figures come from the printed ports and ingress state, not from the
+bench's verdict. Its first vector mismatch in each of the three, read
+through, was a descriptor that names the lane the bench had lost, started
+right behind its predecessor on a target completed 53 cycles before its
+acceptance, or 5 cycles after its target's ``cpl_credit`` pulse. No input
+was found where a beat on an idle lane came later than these figures or its
+targets allow.
+
+The locked bench holds a beat that meets an idle lane to acceptance + 3
+plus the cycles of ``desc_ready`` 0, and a dependency on the lane's
+previous descriptor to 4 cycles after its last vector, so it stops on
+three of the inputs above. None of the project's cases carries them.

@@ -82,6 +82,13 @@ each SRAM at its Liberty power plus 4 mW (specification, Power).
   up to ratio 64 on JTAG and SPI and 16 on PARALLEL and I2C (13 and 10 in the
   frame close copy); at every ratio up to 80, selects meet the flush of a
   lane paused in a WAIT (verification document, Function repairs).
+- The locked bench holds a beat that meets an idle lane to acceptance + 3
+  plus its cycles of `desc_ready` 0, and a dependency on the lane's previous
+  descriptor to 4 cycles after its last vector. Where earlier beats hold a
+  beat in the ingress with `desc_ready` 1, or such a dependency waits for a
+  free scoreboard entry, the engine keeps the interface document's figures
+  and the bench stops; no case carries these inputs (run record of the
+  function repairs, Head to vector behind other beats).
 - A SHIFT right behind a failed descriptor shows no cycle of CS_n high.
 - Unneeded antenna diodes were not counted on this layout (193 of 504 in
   release 1.1), and hold padding from the shift-mode repair keeps the
