@@ -551,7 +551,8 @@ added: 17 of 17 passed in 7 minutes (its bench 14 s). CI18 ran it on
 commit 1c27eec, release 1.2's records: 17 of 17 passed. CI19 ran it on
 commit 29e34a1, release 1.3: 17 of 17 passed. CI20 ran it on commit
 9e5e076, the bench extended to ratios 5 to 80: 17 of 17 passed in about 7
-minutes.
+minutes. CI21 ran it on commit e145553, the head-to-vector words and their
+records: 17 of 17 passed in about 8 minutes.
 
 The RTL was frozen at commit efdce62, the RTL of every run from P3 on. The
 reports of S1 call for no RTL change: the setup misses and the clock skew
